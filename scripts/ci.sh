@@ -31,8 +31,11 @@ step tools bash scripts/ci_tools.sh
 step model make --no-print-directory model-selftest model-vectors model-check
 
 # Sign-off of sources and benches
-step signoff_tile_function signoff run signoff/cpe_tile.toml -j 8 --only lock,design,bench,mutants --out build/signoff-ci/cpe_tile
-step signoff_top_function signoff run signoff/cpe.toml -j 8 --only lock,design,bench,mutants --out build/signoff-ci/cpe
+step signoff_tile_function signoff run signoff/cpe_tile.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpe_tile
+step signoff_top_function signoff run signoff/cpe.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpe
+
+# Top bench with the RTL's assertions, and a planted fault that one must stop
+step bench_assertions make --no-print-directory bench-top bench-top-assert-bad BENCH_TOP_JOBS=8
 
 # Four-state reset check
 step xcheck make --no-print-directory check-xcheck-rtl check-xcheck-rtl-bad
