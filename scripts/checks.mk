@@ -21,21 +21,31 @@ checks: check-scan-tile check-xcheck-rtl check-regfile
 checks-bad: check-scan-tile-bad check-xcheck-rtl-bad check-regfile-bad check-flat-timing-bad
 
 # Scan shift through every chain
+SCAN_BUILD ?= $(CHECKS_BUILD)
+SCAN_TILE_ARGS = $(if $(SCAN_TILE_NETLIST),--netlist $(SCAN_TILE_NETLIST))
+SCAN_TOP_ARGS = $(if $(SCAN_TOP_NETLIST),--netlist $(SCAN_TOP_NETLIST)) \
+  $(if $(SCAN_TILE_NETLIST),--tile-netlist $(SCAN_TILE_NETLIST)) --timeout 1800
+
 check-scan-tile:
-	python3 scripts/scan_shift.py tile $(if $(SCAN_TILE_NETLIST),--netlist $(SCAN_TILE_NETLIST))
+	python3 scripts/scan_shift.py tile $(SCAN_TILE_ARGS) --work $(SCAN_BUILD)/scan_tile
 
 check-scan-top:
-	python3 scripts/scan_shift.py top $(if $(SCAN_TOP_NETLIST),--netlist $(SCAN_TOP_NETLIST)) \
-	  $(if $(SCAN_TILE_NETLIST),--tile-netlist $(SCAN_TILE_NETLIST)) --timeout 36000
+	python3 scripts/scan_shift.py top $(SCAN_TOP_ARGS) --work $(SCAN_BUILD)/scan_top
 
-# A cut chain and a swapped pair of chain connections must both fail
+# A cut chain and a swapped pair of chain connections must both fail in simulation
+scan_bad = python3 scripts/scan_shift.py $(1) --damage $(2) $(3) --work $(SCAN_BUILD)/scan_$(1)_$(2) \
+  >$(SCAN_BUILD)/scan_$(1)_$(2).out; status=$$?; cat $(SCAN_BUILD)/scan_$(1)_$(2).out; \
+  test $$status -ne 0 && grep -q "^SCAN simulation FAIL" $(SCAN_BUILD)/scan_$(1)_$(2).out
+
 check-scan-tile-bad:
-	! python3 scripts/scan_shift.py tile --damage cut $(if $(SCAN_TILE_NETLIST),--netlist $(SCAN_TILE_NETLIST))
-	! python3 scripts/scan_shift.py tile --damage swap $(if $(SCAN_TILE_NETLIST),--netlist $(SCAN_TILE_NETLIST))
+	mkdir -p $(SCAN_BUILD)
+	$(call scan_bad,tile,cut,$(SCAN_TILE_ARGS))
+	$(call scan_bad,tile,swap,$(SCAN_TILE_ARGS))
 
 check-scan-top-bad:
-	! python3 scripts/scan_shift.py top --damage cut $(if $(SCAN_TOP_NETLIST),--netlist $(SCAN_TOP_NETLIST)) \
-	  $(if $(SCAN_TILE_NETLIST),--tile-netlist $(SCAN_TILE_NETLIST)) --timeout 36000
+	mkdir -p $(SCAN_BUILD)
+	$(call scan_bad,top,cut,$(SCAN_TOP_ARGS))
+	$(call scan_bad,top,swap,$(SCAN_TOP_ARGS))
 
 # Four-state reset check
 check-xcheck-rtl:
