@@ -34,13 +34,19 @@ signoff-top:
 
 # Hand-off views of both levels
 VIEWS := $(BUILD)/views
+TILE_VIEWS := results/6_final.gds results/6_final.v cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib
+TOP_VIEWS := 6_final.gds 6_final.v cpe.lef cpe_slow.lib cpe_typical.lib cpe_fast.lib
 views:
+	@for view in $(addprefix $(BUILD)/cpe_tile/,$(TILE_VIEWS)) $(addprefix $(BUILD)/cpe/,$(TOP_VIEWS)); do \
+	  test -s $$view || { echo "no $$view"; exit 1; }; done
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/cpe_tile/results/6_final.gds $(VIEWS)/cpe_tile.gds
 	cp $(BUILD)/cpe_tile/results/6_final.v $(VIEWS)/cpe_tile.v
-	cp $(BUILD)/cpe_tile/cpe_tile.lef $(BUILD)/cpe_tile/cpe_tile_*.lib $(VIEWS)/
+	cp $(BUILD)/cpe_tile/cpe_tile.lef $(BUILD)/cpe_tile/cpe_tile_slow.lib $(BUILD)/cpe_tile/cpe_tile_typical.lib \
+	  $(BUILD)/cpe_tile/cpe_tile_fast.lib $(VIEWS)/
 	cp $(BUILD)/cpe/6_final.gds $(VIEWS)/cpe.gds
 	cp $(BUILD)/cpe/6_final.v $(VIEWS)/cpe.v
+	cp $(BUILD)/cpe/cpe.lef $(BUILD)/cpe/cpe_slow.lib $(BUILD)/cpe/cpe_typical.lib $(BUILD)/cpe/cpe_fast.lib $(VIEWS)/
 	cp constraints/cpe_func.sdc constraints/cpe_shift.sdc constraints/cpe_tile.sdc constraints/cpe_tile_shift.sdc $(VIEWS)/
 	for level in cpe_tile cpe; do \
 	  ls $(BUILD)/signoff/$$level/parasitics/*.spef > /dev/null || { echo "no parasitics of $$level from a sign-off run"; exit 1; }; \

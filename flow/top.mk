@@ -16,7 +16,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-  top-bumps top-timing top-check top-early top-image top-routed-image
+  top-bumps top-timing top-check top-early top-image top-routed-image top-abstract-views
 
 top-abstract:
 	@test -f $(TILE_ABSTRACT)/cpe_tile.lef || { echo "no tile abstract in $(TILE_ABSTRACT)"; exit 1; }
@@ -55,6 +55,27 @@ top-timing: top-final
 top-bumps: top-final
 	TOP_ODB=$(TOP_BUILD)/6_final.odb BUMP_SOURCES=$(TOP_BUILD)/bump_sources.toml \
 	  openroad -no_init -no_splash -exit flow/scripts/top_bumps.tcl
+
+# Views for the chip, each corner in a session of its own. TOP_SPEF_slow, _typical
+# and _fast can take each corner's SPEF from sign-off (build/signoff/cpe/parasitics).
+TOP_VIEW_ODB ?= $(TOP_BUILD)/6_final.odb
+TOP_VIEW_DIR ?= $(TOP_BUILD)
+TOP_VIEW_SDC ?= $(CURDIR)/constraints/cpe_view.sdc
+TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+TOP_CORNERS := slow typical fast
+
+# The top's configuration has no typical corner, so its libraries are given here.
+top-abstract-views:
+	@for view in cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib; do \
+	  test -s $(TILE_ABSTRACT)/$$view || { echo "no $$view in $(TILE_ABSTRACT)"; exit 1; }; done
+	@$(foreach corner,$(TOP_CORNERS),test -s "$(or $(TOP_SPEF_$(corner)),$(TOP_SPEF))" || \
+	  { echo "no parasitics for the $(corner) view: '$(or $(TOP_SPEF_$(corner)),$(TOP_SPEF))'"; exit 1; };)
+	$(foreach corner,$(TOP_CORNERS),$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl \
+	  CORNERS=$(corner) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $$(TILE_ABSTRACT)/cpe_tile_typical.lib' \
+	  TOP_VIEW_ODB=$(TOP_VIEW_ODB) TOP_VIEW_SDC=$(TOP_VIEW_SDC) TOP_VIEW_DIR=$(TOP_VIEW_DIR) \
+	  TOP_SPEF=$(or $(TOP_SPEF_$(corner)),$(TOP_SPEF)) RUN_LOG_NAME_STEM=7_abstract_$(corner) &&) true
+	@for view in cpe.lef cpe_slow.lib cpe_typical.lib cpe_fast.lib; do \
+	  test -s $(TOP_VIEW_DIR)/$$view || { echo "no $$view in $(TOP_VIEW_DIR)"; exit 1; }; done
 
 # Holds the placed top to the floorplan rules
 top-check: top-place

@@ -48,7 +48,7 @@ proc clock_buffer {name x y input} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
@@ -150,7 +150,7 @@ for {set step 0} {$step < 24} {incr step} {
     }
   }
   insert_buffer -buffer_cell $trim_master -load_pins $loads -location $location \
-    -buffer_name clock_trim_$step -net_name clock_trim_$step
+    -buffer_name clock_trim_$step -net_name clock_trim_net_$step
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
@@ -212,7 +212,7 @@ for {set round 0} {$round < 3} {incr round} {
     set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins $name/CLK] -location $location \
-        -buffer_name gate_skew_$delayed -net_name gate_skew_$delayed
+        -buffer_name gate_skew_$delayed -net_name gate_skew_net_$delayed
       incr delayed
       incr moved
     }

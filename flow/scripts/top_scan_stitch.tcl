@@ -59,6 +59,29 @@ proc snake {flops bound} {
   return $order
 }
 
+# Flops grouped by the clock net that reaches them, each group walked in a
+# snake of its own and the groups in a snake by their centres. Neighbours in
+# the chain then hang on the same gated clock, whose sinks the tree balances
+# closely, so fewer shift paths cross between gated branches and need hold
+# buffers.
+proc grouped {flops bound} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+  }
+  set centres {}
+  dict for {clock members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / [llength $members]}]
+    lappend centres [list $clock [expr {int($x)}] [expr {int($y)}]]
+  }
+  set order {}
+  foreach clock [snake $centres $bound] {
+    lappend order {*}[snake [dict get $groups $clock] $bound]
+  }
+  return $order
+}
+
 # Flops of each clock
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -81,7 +104,7 @@ foreach inst [$block getInsts] {
 foreach chain {16 17} {
   # Each chain starts and ends at its pins below the spine: north through the
   # west half, then south through the east half.
-  set order [concat [snake [dict get $halves [list $chain west]] north] [snake [dict get $halves [list $chain east]] south]]
+  set order [concat [grouped [dict get $halves [list $chain west]] north] [grouped [dict get $halves [list $chain east]] south]]
   if {[llength $order] == 0} {
     utl::error FLW 944 "Chain $chain has no flops"
   }
