@@ -8,16 +8,23 @@ Views
 
 ``make views`` writes the hand-off views of both levels into ``build/views/``:
 
-============================ ================================================================
-View                         Content
-============================ ================================================================
-``cpe.gds``, ``cpe_tile.gds`` layout, the top with the tile's layout merged
-``cpe.lef``, ``cpe_tile.lef`` abstract: outline, pins, routing obstructions up to M7 (top) and M5 (tile)
-``cpe_*.lib``                timing views at the slow, typical and fast corners, one corner per session
-``cpe.v``, ``cpe_tile.v``    final netlists
-``cpe.spef``, ``cpe_tile.spef`` parasitics extracted from the final layout
-``cpe_func.sdc``, ``cpe_shift.sdc`` constraints of the two modes
-============================ ================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - ``cpe.gds``, ``cpe_tile.gds``
+     - layout, the top with the tile's layout merged
+   * - ``cpe.lef``, ``cpe_tile.lef``
+     - abstract: outline, pins, and routing obstructions over every occupied layer (M1 to M9 at the top, with the keep-out left open on M1 to M5) less each pin grown by its layer's spacing
+   * - ``cpe_*.lib``, ``cpe_tile_*.lib``
+     - timing views at the slow, typical and fast corners, one corner per session
+   * - ``cpe.v``, ``cpe_tile.v``
+     - final netlists
+   * - ``cpe_SS.spef``, ``cpe_tile_SS.spef`` and so on
+     - parasitics extracted by the sign-off run at SS, TT and FF
+   * - ``cpe_func.sdc``, ``cpe_shift.sdc``, ``cpe_tile.sdc``, ``cpe_tile_shift.sdc``
+     - constraints of the two modes at each level
 
 Clocks and resets
 -----------------

@@ -39,8 +39,9 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_FLOW) grt
 
+# Detailed routing takes eight threads, the other stages four
 top-route: top-grt
-	$(TOP_FLOW) route
+	$(TOP_FLOW) NUM_CORES=8 route
 
 top-final: top-route
 	$(TOP_FLOW) finish

@@ -72,6 +72,8 @@ export TOP_SDC                = $(TOP_ROOT)/constraints/cpe_func.sdc
 export TNS_END_PERCENT = 10
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_tile_obstructions.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_tile_obstructions.tcl
 # Antenna repair runs after global and after detailed routing. ASAP7's LEF has
 # no antenna rules, so both rounds find nothing to mend here.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
