@@ -99,3 +99,43 @@ check-flat-timing-bad:
 	  sta -no_splash -exit scripts/flat_timing.tcl >$(CHECKS_BUILD)/flat_bad.log 2>&1
 	cat $(CHECKS_BUILD)/flat_bad.log
 	grep -q "^FLAT FAIL: .*spef does not exist" $(CHECKS_BUILD)/flat_bad.log
+
+# Clock tree and Vt mix of each level, one session a corner
+CLOCKS_BUILD ?= $(CURDIR)/build/checks_clocks
+CLOCKS_CORNERS ?= slow fast
+CLOCKS_TILE_ODB ?= $(firstword $(wildcard $(addprefix $(CHECKS_TILE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+CLOCKS_TOP_ODB ?= $(firstword $(wildcard $(addprefix $(CURDIR)/build/cpe/,6_final.odb 5_route.odb 5_2_route.odb 4_cts.odb)))
+CLOCKS_TILE_VIEWS ?= $(TILE_ABSTRACT)
+
+# Sign-off extracts its SPEF from the final layout, so it fits no earlier stage.
+CLOCKS_TILE_SPEF_DIR ?= $(if $(filter %/6_final.odb,$(CLOCKS_TILE_ODB)),$(wildcard $(CURDIR)/build/signoff/cpe_tile/parasitics))
+CLOCKS_TOP_SPEF_DIR ?= $(if $(filter %/6_final.odb,$(CLOCKS_TOP_ODB)),$(wildcard $(CURDIR)/build/signoff/cpe/parasitics))
+
+clocks_run = mkdir -p $(CLOCKS_BUILD); status=0; \
+  for corner in $(CLOCKS_CORNERS); do \
+    case $$corner in slow) process=SS ;; fast) process=FF ;; *) process=none ;; esac; \
+    CLOCKS_LEVEL=$(1) CLOCKS_CORNER=$$corner CLOCKS_ODB="$(2)" CLOCKS_SPEF="$(if $(3),$(3)/$$process.spef)" \
+      CLOCKS_TILE_VIEWS="$(CLOCKS_TILE_VIEWS)" openroad -no_init -no_splash -threads 4 -exit scripts/check_clocks.tcl \
+      >$(CLOCKS_BUILD)/$(1)_$$corner.log 2>&1 || status=1; \
+    grep "^CLOCKS" $(CLOCKS_BUILD)/$(1)_$$corner.log || { echo "CLOCKS FAIL: no result for $(1) $$corner"; status=1; }; \
+  done; \
+  exit $$status
+
+.PHONY: check-clocks-tile check-clocks-top check-clocks-top-bad
+
+check-clocks-tile:
+	@$(call clocks_run,tile,$(CLOCKS_TILE_ODB),$(CLOCKS_TILE_SPEF_DIR))
+
+check-clocks-top:
+	@$(call clocks_run,top,$(CLOCKS_TOP_ODB),$(CLOCKS_TOP_SPEF_DIR))
+
+# The first SRAM clocked from the port past its gate must fail
+check-clocks-top-bad:
+	mkdir -p $(CLOCKS_BUILD)
+	test -n "$(CLOCKS_TOP_ODB)"
+	TOP_ODB=$(CLOCKS_TOP_ODB) BAD_ODB=$(CLOCKS_BUILD)/cpe_sram_ungated.odb \
+	  openroad -no_init -no_splash -exit tests/cases/clock_sram_ungated.tcl
+	! CLOCKS_LEVEL=top CLOCKS_CORNER=slow CLOCKS_ODB=$(CLOCKS_BUILD)/cpe_sram_ungated.odb CLOCKS_TILE_VIEWS="$(CLOCKS_TILE_VIEWS)" \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/check_clocks.tcl >$(CLOCKS_BUILD)/top_bad.log 2>&1
+	grep "^CLOCKS" $(CLOCKS_BUILD)/top_bad.log
+	grep -q "^CLOCKS FAIL sram_gates: 3 of 4 " $(CLOCKS_BUILD)/top_bad.log
