@@ -22,14 +22,15 @@ include tb/bench.mk
 include tb/cpe_tile_bench.mk
 
 # Every level from a clean checkout to GDS, then sign-off and the own checks
-signoff: signoff-tile signoff-top checks check-scan-top check-flat-timing
+signoff: signoff-tile signoff-top checks check-scan-top check-xcheck-netlist check-clocks-tile check-clocks-top \
+  check-top-final check-flat-timing views
 
 signoff-tile:
 	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract
 	signoff run signoff/cpe_tile.toml -j 8 --out $(BUILD)/signoff/cpe_tile
 
 signoff-top:
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-abstract-views
 	signoff run signoff/cpe.toml -j 8 --out $(BUILD)/signoff/cpe
 
 # Hand-off views of both levels

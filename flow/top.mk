@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: check-top-final top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final \
   top-bumps top-timing top-check top-early top-image top-routed-image top-abstract-views
 
 top-abstract:
@@ -81,6 +81,11 @@ top-abstract-views:
 # Holds the placed top to the floorplan rules
 top-check: top-place
 	TOP_ODB=$(TOP_BUILD)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_top_floorplan.tcl
+
+# The same rules on the final layout, with its routing in the keep-out
+check-top-final:
+	TOP_ODB=$(TOP_BUILD)/6_final.odb TOP_CONFIG=$(TOP_CONFIG) \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_top_floorplan.tcl
 
 top-early: top-place

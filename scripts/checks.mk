@@ -18,7 +18,8 @@ FLAT_CORNERS ?= slow fast
 
 checks: check-scan-tile check-xcheck-rtl check-regfile
 
-checks-bad: check-scan-tile-bad check-xcheck-rtl-bad check-regfile-bad check-flat-timing-bad
+checks-bad: check-scan-tile-bad check-scan-top-bad check-xcheck-rtl-bad check-regfile-bad check-flat-timing-bad \
+  check-clocks-top-bad
 
 # Scan shift through every chain
 SCAN_BUILD ?= $(CHECKS_BUILD)

@@ -28,15 +28,14 @@ switch $corner {
   fast { set process FF }
   default { fail "corner $corner is neither slow nor fast" }
 }
+# The kit ships two releases of some FF libraries: we name the ones the flow reads
 set libraries {}
 foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend libraries {*}[glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]
+  foreach name [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+      SEQ_${vt}_${process}_nldm_220123.lib] {
+    lappend libraries $lib_dir/asap7sc7p5t_$name
   }
-  lappend libraries {*}[glob -nocomplain $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
-}
-if {[llength $libraries] != 15} {
-  fail "found [llength $libraries] of 15 $process libraries in $lib_dir"
 }
 lappend libraries $lib_dir/fakeram_256x64.lib
 
