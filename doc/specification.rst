@@ -130,7 +130,7 @@ Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
 Every tile port runs from a flop on one side of the boundary to a flop on the other, with
-no logic between port and flop, so each port path is one cycle of 959.6 ps less the 30 ps
+no logic between port and flop (at the top, ``cin_data`` passes the 2:1 select of its two dispatch registers), so each port path is one cycle of 959.6 ps less the 30 ps
 setup uncertainty, 929.6 ps, shared between the top and the tile. The tile's constraints
 give the top's share as the input and output delays, counted from the mean clock arrival
 of the tile's registers (``at_mean_arrival clk``).
@@ -176,7 +176,7 @@ its wiring. The other ports keep their functional delays in the shift mode.
 Top
 ~~~
 
-Each link has a port register and a FIFO of four beats. ``clusN_ready`` comes from a flop and falls while the FIFO still has room for the beats that can arrive during the registered-ready delay. The distributor reads the head beat of each FIFO, finds the online tiles configured for its class that hold a credit and are not reserved by the other link, picks one by round robin, and sends the whole cluster there through that tile's dispatch register. The two links can feed two different tiles in the same cycle. A tile reads ``cin_data`` only with ``cin_valid``, so each dispatch register loads for every tile that the head beat of a link could go to (a tile of the header's class, or the tile reserved for the link's pixel beats) and holds its word otherwise. The dispatch registers take the free clock. A clock gate would sit a subtree ahead of 64 flops spread between the spine and the tile, and its enable could not settle in time. Clock gates elsewhere at the top open on flops through a few gates, and late signals only select data. The FIFOs of the ingress and egress follow the same rule. A spare entry's gate opens for every beat offered at the write pointer, because that entry is free unless it is read in the same cycle, and the head register's gate opens whenever a beat could refill it, with the late pop (from the distributor, or ``pos_ready`` at the egress) selecting between the refill and the held beat.
+Each link has a port register and a FIFO of four beats. ``clusN_ready`` comes from a flop and falls while the FIFO still has room for the beats that can arrive during the registered-ready delay. The distributor reads the head beat of each FIFO, finds the online tiles configured for its class that hold a credit and are not reserved by the other link, picks one by round robin, and sends the whole cluster there through that tile's dispatch register. The two links can feed two different tiles in the same cycle. A tile reads ``cin_data`` only with ``cin_valid``, so each tile has one dispatch register for each link, which loads whenever the link's head beat could go to the tile (a tile of the header's class, or the tile reserved for the link's pixel beats). The send decision, which comes late out of the round robin, is registered once for each tile and selects between the two registers on the way to the tile's pins. It never reaches the 64 data inputs, which at global route missed setup by 55 ps through its fan-out. The dispatch registers take the free clock. A clock gate would sit a subtree ahead of 64 flops spread between the spine and the tile, and its enable could not settle in time. Clock gates elsewhere at the top open on flops through a few gates, and late signals only select data. The FIFOs of the ingress and egress follow the same rule. A spare entry's gate opens for every beat offered at the write pointer, because that entry is free unless it is read in the same cycle, and the head register's gate opens whenever a beat could refill it, with the late pop (from the distributor, or ``pos_ready`` at the egress) selecting between the refill and the held beat.
 
 The collector captures each tile's ``res_valid`` and ``res_data`` in a flop, grants one tile a cycle by round robin, registers the grant, and selects the granted word into the collector register in the next cycle, and answers with a one-cycle ``res_ack``. It does not grant a tile in the three cycles after a grant, because the acknowledge, its capture in the tile, the tile's result register and the top's capture of it take four flops: for three cycles after a grant the top still sees the tile's old word. A tile can still deliver one word every four cycles against the 5/98 that it produces.
 
