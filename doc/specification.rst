@@ -248,6 +248,18 @@ The top is a spine between two tile columns on each side, with channels of 12 um
 
 From the south the spine holds the APB bridge and registers, the four SRAMs with their pins toward the loader, and then the distributor and collector near the die's center, where every tile is at most two slots away. The keep-out (30 x 30 um plus a 5 um halo, with no cells and no M1 to M5 routing) holds the chip's thermal diode and ring-oscillator monitor and sits in the spine north of center. The buses to the northern tiles pass it on M7, the only vertical layer allowed over it, or in the channels beside it. Tiles east of the spine are mirrored so that their pins face it. The ingress registers sit at the west edge and the egress FIFO at the east edge.
 
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 3014494, after the top's clock tree and global route on the routed tile's views (runs p4 and p5). The last changes gave the top's dispatch and capture registers the free clock and split each tile's dispatch register by link, each for a report named in the run records. The outlines below follow from the starting utilization and the channel rule, and are the ones the layouts use.
+
+========= ====================== ==================== ======================================
+Level     Die (um)               Core                 Rule
+========= ====================== ==================== ======================================
+cpe_tile  84.51 x 84.51          0.54 um margin       near-square at 52% starting utilization
+cpe       438.048 x 386.91       macros and spine     aspect 1.132 (at most 1.3), channels 11.83 and 11.97 um (at most 12)
+========= ====================== ==================== ======================================
+
 Power
 -----
 
