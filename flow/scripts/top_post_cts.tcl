@@ -85,41 +85,6 @@ foreach index {0 1 2 3} half [list $south $south $north $north] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tile pin balance
-# A row buffer drives the pins of four tiles on one long net, and the far
-# tiles see the clock up to 90 ps after the near ones, which the ports of the
-# early tiles pay in hold. Each tile pin more than half a buffer ahead of the
-# latest gets buffers of its own beside the pin, about 25 ps each.
-set tile_delays 0
-for {set round 0} {$round < 3} {incr round} {
-  set arrivals {}
-  foreach pin $tile_pins {
-    lappend arrivals [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
-  }
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set moved 0
-  foreach pin $tile_pins arrival $arrivals {
-    set count [expr {int(round(($latest - $arrival) / 25.0))}]
-    set name [[$pin getInst] getName]
-    set box [$pin getBBox]
-    set toward [expr {[$box xMin] < $trunk_x ? 1.5 : -1.5}]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + $toward}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [get_pins $name/clk] -location $location \
-        -buffer_name tile_skew_$tile_delays -net_name tile_skew_net_$tile_delays
-      incr tile_delays
-      incr moved
-    }
-  }
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  if {$moved == 0} {
-    break
-  }
-}
-utl::info FLW 955 "$tile_delays buffers balance the tiles' clock pins"
-
 # Tile insertion delay
 # The slow view's clock tree path gives the latency from the tile's clock pin
 # to its registers. Its first entry, at the sharpest clock slew, is the one
