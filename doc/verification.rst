@@ -42,7 +42,7 @@ Tile bench
 Mutants and coverage
 --------------------
 
-signoff's mutant run on the top catches 29 of 30 mutants over all modules and 20 of 20 in control logic, with lines at 100% and branches at 99.3%. The survivor removes the core reset from the collector's hold-off and acknowledge flops. The collector and the tiles leave reset from the same stage, the tile registers its reset once more, and a legal ``rst_n`` lasts at least 58 core cycles, so every flop matches the original long before release. The two designs differ only for internal resets shorter than about four cycles, which no legal stimulus produces.
+signoff's mutant run on the top, on the frozen RTL (commit 3014494), catches 30 of 30 mutants over all modules, with one more proved equivalent, and 20 of 20 in control logic, with lines at 100% and branches at 99.3%. The runs on earlier RTL left one survivor, which removed the core reset from the collector's hold-off and acknowledge flops, which no legal reset can show, because a legal ``rst_n`` lasts at least 58 core cycles and the tiles leave reset from the same stage. That weakness of the bench still stands, whether or not a run draws that mutant.
 
 signoff's mutant run on the tile catches 29 of 30 mutants over all modules and 20 of 20 in control logic, with lines and branches at 100%. The one survivor inverts bit 2 of the reset value of the output stage's round-robin pointer. That value matters only if the first grant after a reset sees lane 2 together with lane 0 or 1, but the first result after a reset always comes from a single lane, so no input sequence changes an output. A lock-step run of the original and the mutated tile over 54 runs showed no difference in any cycle.
 
@@ -52,5 +52,5 @@ Known gaps
 * After a core reset the bridge acts on a request only once it has seen it low. At legal reset lengths the APB side has already dropped its request, so no test reaches that guard, and a mutant on it can survive.
 * A load takes fewer core cycles than one APB access, so "LOAD while a load runs" and "online write to the tile being loaded" are reached only with the core clock slowed for a short window of the ``reconfigure`` run.
 * The 16-bit saturation of DROP and MALFORMED is not reached (about 65,000 beats).
-* Scan and ``test_mode`` are not exercised by the benches. The scan chains are checked by ``make check-scan-tile`` and ``check-scan-top`` on the netlists.
+* Scan and ``test_mode`` are not exercised by the benches. The scan chains are checked by ``make check-scan-tile`` (Icarus, four-state) and ``check-scan-top`` (Verilator, two-state, all 18 chains with the tile netlists inside) on the netlists. The Verilator run cannot show an unknown value, and it does not shift while a reset is asserted.
 * The tile bench cannot see which lane starts when, so the collision run sweeps timings around the collision rather than proving that two lanes started together.

@@ -96,3 +96,23 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0
      - 3,964
      - :doc:`tile_signoff`
+   * - p4
+     - cpe, routed tile's views
+     - global route, stopped in repair
+     - -55.5 (global route)
+     - -9,767 (global route)
+     - met after the tree (1,775 buffers)
+     - 0
+     - not run
+     - not written
+     - :doc:`top_clock_tree`
+   * - p5b
+     - cpe, p5 with tile pins balanced
+     - global route, stopped in repair
+     - +0.01 (global route)
+     - 0
+     - 856 misses, repair stopped
+     - 0
+     - not run
+     - not written
+     - :doc:`top_route`

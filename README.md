@@ -4,39 +4,43 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_placed.png" width="320" alt="placed top: sixteen tiles, spine with SRAMs and keep-out">
 
-**Status: the tile is signed off; the top is not.** Both levels are placed at full size on their designed floorplans within 5% of the period at the slow corner. The tile was routed to a GDS and gives SIGNOFF PASS in a whole `signoff run` with its figures recorded in `runs/signoff.csv` (run t5). The top has been through its clock tree against a view of the tile written before routing. The top has no sign-off run yet, so the block as a whole is not signed off. CI runs signoff's function checks and early runs on both levels.
+**Status: the tile is signed off; the top is routed but not signed off.** The tile was routed to a GDS and gives SIGNOFF PASS in a whole `signoff run` with its figures recorded in `runs/signoff.csv` (run t5). The top was taken from the frozen RTL through synthesis, placement, its clock tree, global route (no overflow, setup and hold met on global-route parasitics) and detailed routing on the routed tile's views (run p5). Its sign-off run is recorded in `runs/top_route.rst` with every miss in `signoff/pending`. CI runs signoff's function checks and early runs on both levels.
 
 ## Targets and measured results
 
-Figures come from the commit that carries this README unless a run is named. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, as the flow reports it; none of it is sign-off timing.
+Figures come from the commit that carries this README unless a run is named. Flow timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock | 959.6 ps | tile: setup +17.6 ps and hold +4.3 ps in sign-off (extracted, both modes and corners); top: WNS -13.8 ps at placement | runs t5, p2 |
+| Core clock | 959.6 ps | tile: setup +17.6 ps and hold +4.3 ps in sign-off (extracted, both modes and corners); top: setup +0.45 ps and hold met with its 10 ps margin on global-route parasitics | runs t5, p5 |
 | Throughput | at least 650 clusters per 1000 cycles | 799.0 (random class mix 780.6, no target) | top bench `workload`, `random_mix` on RTL |
 | Latency, last beat to position word | at most 114 cycles | 112 | top bench `latency_sizes` on RTL |
 | Lanes per tile | 3 to 5, nearest 22,000 placed tile cells | 5 (four lanes placed at 20,005 cells) | runs t1, t3 |
-| Tile cells | about 22,000 | 23,563 placed, about 25,980 after the clock tree and hold repair | runs t3, t2 |
-| Top cells | about 12,000 | 14,753 synthesized, 17,488 placed (tiles and SRAMs aside) | run p2 |
+| Tile cells | about 22,000 | 23,563 placed, 24,850 in the signed-off layout | runs t3, t5 |
+| Top cells | about 12,000 | 23,521 synthesized (tiles and SRAMs aside), of which 5,209 scan flops | run p5 |
 | Register file share of tile cell area | at most 50% | 17.2% | `make check-regfile` on the tile after its clock tree |
-| SLVT share of cells | at most 28% | tile 10.4%, top 0% | runs t2, p2 |
+| SLVT share of cells | at most 28% | tile 9.8%, top 0% | `make check-clocks-tile`, `check-clocks-top` (p4 clock tree) |
 | Tile outline | near-square, 52% starting utilization | 84.51 x 84.51 um, 52.0% | run t3 |
 | Top outline | aspect at most 1.3, channels at most 12 um | 438.0 x 386.9 um, aspect 1.132, channels 11.83 and 11.97 um | run p2, floorplan check |
 | Keep-out | 30 x 30 um plus 5 um halo, no cells, no M1 to M5 | no cells, rows or M1 to M5 shapes | run p2, floorplan check |
-| Mutants | 26 of 30, 14 of 20 in control logic | tile 29 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | signoff `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control logic | tile 29 of 30 and 20 of 20, top 30 of 30 (one more proved equivalent) and 20 of 20 | signoff `mutants` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.3% | signoff `coverage` |
-| Static IR drop | 0.4% in the tile, 1.6% at the top | tile 0.237% (VDD), 0.20% (VSS); top not measured | run t5 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 passed, 8 not applicable); top: not run | run t5 |
+| Static IR drop | 0.4% in the tile, 1.6% at the top | tile 0.237% (VDD), 0.20% (VSS) | run t5 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 passed, 8 not applicable); top: see run p5 | runs t5, p5 |
+
+The locked limits give 24,000 cells for the top and 44,000 for the tile, twice the requirements' estimates of 12,000 and 22,000. The top's synthesized count (23,521) is within the sign-off's bar but near twice the estimate, because each tile has two dispatch registers and one capture register of 64 bits at the top, all scan flops.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (`make ci`) | the test command: sign-off of sources, benches and mutants at both levels, the reference model, the four-state reset check, the tile flow through global placement with its gates, and `signoff --early` at both levels |
-| `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract` | the tile flow, stage by stage, into `build/cpe_tile/` |
-| `make top-synth top-floorplan top-place top-cts top-route top-final` | the top flow into `build/cpe/`, reading the tile's abstract |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `cpe_tile` and `cpe` and the project's own checks |
+| `bash .ci/run` (`make ci`) | the test command: sign-off of sources, benches, coverage and mutants at both levels, the top bench with the RTL's assertions and a planted fault they must stop, the reference model, the four-state reset check, the tile flow through global placement with its gates, and `signoff --early` at both levels |
+| `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract` | the tile flow, stage by stage, into `build/cpe_tile/`, ending with its LEF and one Liberty view a corner |
+| `make top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps` | the top flow into `build/cpe/`, reading the tile's abstract, and the bump feed points for sign-off's IR drop |
+| `make top-abstract-views`, `make views` | the top's LEF and Liberty views, and every hand-off view of both levels in `build/views/` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `cpe_tile` and `cpe`, the project's own checks and the views |
 | `make checks`, `make checks-bad` | the project's own checks, and the same checks on planted faults, which must fail |
+| `make check-scan-top`, `check-clocks-top`, `check-top-final`, `check-flat-timing`, `check-xcheck-netlist` | scan shift through all 18 chains (Verilator), clock insertion, spread and SLVT share, the floorplan rules on the final layout, flat timing of both levels' netlists and parasitics, and the four-state reset check on the final netlists |
 
 The tools the project needs are those of the machine image: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog and Python 3. `scripts/ci_tools.sh` installs the Debian packages CI uses and fails if any of the others is missing. `build/` may be a link to a cache folder; every result in it is rebuilt from committed files.
 
@@ -57,14 +61,10 @@ The tools the project needs are those of the machine image: the `signoff` comman
 
 ## Closed and open
 
-Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size; both benches with their figures; mutants and coverage at both levels; the tile's constraints and flow through global route; the top's constraints and flow through placement against the real tile size; CI.
+Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top's flow through detailed routing on the routed tile's views; the project's own checks (scan shift through all 18 chains in Verilator, the four-state reset check on RTL and on the top's routed netlist, the register file share, clock insertion and spread with the SLVT share, the floorplan rules, flat timing); the top's LEF and Liberty views; CI.
 
 Open, with the reason:
+- The top's sign-off: see `runs/top_route.rst` and `signoff/pending` for what passed and what is open.
 - The tile's hold margin is 4.3 ps, which flat timing at the top may read a few ps worse, and its scan_out port buffer is added by the ECO rather than by the stitch script.
-- The top's hold repair after the clock tree (-262.7 ps at FF with repair off), its global route (stopped at pin access on two tile pins in the trial view), detailed route, GDS and sign-off (run p3). The distributor's clock-gate enables need a register in the RTL, and chain 16 should be ordered by clock gate.
-- Static IR drop at the top. The bump sites on M9 are defined and listed as sign-off's sources.
-- Scan shift of the top's 18 chains: `make check-scan-top` exists, but Icarus did not finish it; the tile's chain of 4,660 flops shifts intact (`make check-scan-tile`).
-- Flat timing of the top (`make check-flat-timing`) needs the final netlists and parasitics of both levels.
-- RTL freeze is not declared yet, since the top has not been through its clock tree.
-- The top's LEF and Liberty hand-off views are not written by `make views` yet.
-
+- The tile's abstract obstructs M4 as wide metal, so the top's flow sets its obstructions to the minimum width for spacing (`flow/scripts/top_tile_obstructions.tcl`). The abstract should carry that as DESIGNRULEWIDTH itself.
+- Each tile row's clock pins share one long net, and the far tiles see the clock later than the near ones. Balancing them by buffers (run p5b) cost 100 ps of insertion on every register and was not kept.
