@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: check-top-final top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: check-top-final top-eco top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final \
   top-bumps top-timing top-check top-early top-image top-routed-image top-abstract-views
 
 top-abstract:
@@ -43,17 +43,23 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_FLOW) NUM_CORES=8 route
 
-top-final: top-route
-	$(TOP_FLOW) finish
+# Routing repair of the nets that the router left with markers, and fill
+top-eco:
+	$(TOP_FLOW) NUM_CORES=8 TOP_SCRIPTS_DIR=$(CURDIR)/flow/scripts DETAILED_ROUTE_END_ITERATION=12 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+top-final:
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
 
 # Extracted timing of the final layout, one corner a session, both modes
-top-timing: top-final
+top-timing:
 	$(foreach corner,slow fast,$(foreach mode,func shift,\
 	  $(TOP_FLOW) CORNERS=$(corner) TOP_MODE_SDC=$(CURDIR)/constraints/cpe_$(mode).sdc \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/top_corner_timing.tcl RUN_LOG_NAME_STEM=7_timing_$(corner)_$(mode) run &&)) true
 
 # Feed points of the chip's bumps on the final grid, for the sign-off's [power] sources
-top-bumps: top-final
+top-bumps:
 	TOP_ODB=$(TOP_BUILD)/6_final.odb BUMP_SOURCES=$(TOP_BUILD)/bump_sources.toml \
 	  openroad -no_init -no_splash -exit flow/scripts/top_bumps.tcl
 
@@ -98,6 +104,6 @@ top-image: top-place
 	$(PYTHON_EXE) flow/scripts/top_image.py $(TOP_BUILD)/reports/place_shapes.txt $(TOP_BUILD)/place.png
 
 # Picture of the routed top with the tiles' layout
-top-routed-image: top-final
+top-routed-image:
 	klayout -zz -rd gds=$(TOP_BUILD)/6_final.gds -rd png=$(TOP_BUILD)/cpe_routed.png \
 	  -r flow/scripts/top_routed_image.py
