@@ -4,7 +4,7 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_placed.png" width="320" alt="placed top: sixteen tiles, spine with SRAMs and keep-out">
 
-**Status: the tile is signed off; the top is routed but not signed off.** The tile was routed to a GDS and gives SIGNOFF PASS in a whole `signoff run` with its figures recorded in `runs/signoff.csv` (run t5). The top was taken from the frozen RTL through synthesis, placement, its clock tree, global route (no overflow, setup and hold met on global-route parasitics) and detailed routing on the routed tile's views (run p5). Its sign-off run is recorded in `runs/top_route.rst` with every miss in `signoff/pending`. CI runs signoff's function checks and early runs on both levels.
+**Status: the tile is signed off; the top is routed but not signed off.** The tile was routed to a GDS and gives SIGNOFF PASS in a whole `signoff run` with its figures recorded in `runs/signoff.csv` (run t5). The top was taken from the frozen RTL through synthesis, placement, its clock tree, global route (no overflow, setup and hold met on global-route parasitics) and detailed routing on the routed tile's views (run p5, `runs/top_route.rst`). Its detailed route ended with one marker, which the ECO stage reroutes, and its GDS and first whole sign-off run follow. CI runs signoff's function checks and early runs on both levels.
 
 ## Targets and measured results
 
@@ -61,10 +61,10 @@ The tools the project needs are those of the machine image: the `signoff` comman
 
 ## Closed and open
 
-Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top's flow through detailed routing on the routed tile's views; the project's own checks (scan shift through all 18 chains in Verilator, the four-state reset check on RTL and on the top's routed netlist, the register file share, clock insertion and spread with the SLVT share, the floorplan rules, flat timing); the top's LEF and Liberty views; CI.
+Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top's flow through detailed routing on the routed tile's views; the project's own checks as scripts that fail on planted faults (scan shift through all 18 chains in Verilator, seen to pass on the top's global-route netlist; the four-state reset check on RTL, and on the top's global-route netlist; the register file share; clock insertion and spread with the SLVT share; the floorplan rules; flat timing); the top's LEF and Liberty views as scripts; CI.
 
 Open, with the reason:
-- The top's sign-off: see `runs/top_route.rst` and `signoff/pending` for what passed and what is open.
+- The top's GDS, its whole sign-off run, and the own checks on its final layout (scan shift, four-state, clocks, floorplan rules, flat timing).
 - The tile's hold margin is 4.3 ps, which flat timing at the top may read a few ps worse, and its scan_out port buffer is added by the ECO rather than by the stitch script.
 - The tile's abstract obstructs M4 as wide metal, so the top's flow sets its obstructions to the minimum width for spacing (`flow/scripts/top_tile_obstructions.tcl`). The abstract should carry that as DESIGNRULEWIDTH itself.
 - Each tile row's clock pins share one long net, and the far tiles see the clock later than the near ones. Balancing them by buffers (run p5b) cost 100 ps of insertion on every register and was not kept.
