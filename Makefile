@@ -30,7 +30,7 @@ signoff-tile:
 	signoff run signoff/cpe_tile.toml -j 8 --out $(BUILD)/signoff/cpe_tile
 
 signoff-top:
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-bumps top-abstract-views
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-abstract-views
 	signoff run signoff/cpe.toml -j 8 --out $(BUILD)/signoff/cpe
 
 # Hand-off views of both levels

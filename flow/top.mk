@@ -43,7 +43,8 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_FLOW) NUM_CORES=8 route
 
-# Routing repair of the nets that the router left with markers, and fill
+# Routing repair of the nets that the router left with markers, and fill. It
+# replaces the route stage's own database, and is run by hand where markers stay.
 top-eco:
 	$(TOP_FLOW) NUM_CORES=8 TOP_SCRIPTS_DIR=$(CURDIR)/flow/scripts DETAILED_ROUTE_END_ITERATION=12 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
