@@ -56,7 +56,7 @@ The plan was reviewed before the RTL was written, by working concrete cases thro
      - The latency table left out the lane's result register and output stage, and M6 (horizontal) cannot carry buses north over the keep-out.
      - moderate
      - Table corrected. North-bound buses use M7 over the keep-out or the side channels.
-     - ``latency_sizes`` (``latency_cycles`` = 112). Top global route of run p5: no overflow on any layer, M7 at 3.8% of its tracks. The rule of no M1 to M5 wire over the keep-out is checked on the final layout by ``make check-top-final``
+     - ``latency_sizes`` (``latency_cycles`` = 112). Top global route of run p5: no overflow on any layer, M7 at 3.8% of its tracks. On p5's final layout ``make check-top-final`` finds no M1 to M5 shape over the keep-out, and 495 M7 and 430 M6 (east-west) wire shapes over it
    * - S1
      - The asynchronous AND on ``clus0_ready``, ``clus1_ready`` and ``pos_valid`` can fall a few ps before the link samples it, so one link flop sees ready high and another low. The same edge reaches a data-timed reset stage untimed.
      - serious

@@ -37,3 +37,21 @@ Clock tree and global route
 The global route of p5 has no overflow on any layer (usage 15.3% on M2, 3.8% on M7), 697,090 um of wire, and the design area is 121,984 um2 (73% of the core with the macros). Its hold repair took most of the stage's 45 minutes, on the capture registers of tile 0, whose ports sit at the far west end of the die.
 
 Run p5b tried one more idea on p5's placement: each tile pin more than half a buffer ahead of the latest got delay buffers of its own. It took 68 buffers and put every register of the top 100 ps later, global route still found 856 hold misses, and it was stopped in its hold repair once p5 had closed hold. The flow does not keep it.
+
+Detailed route and final
+------------------------
+
+Detailed routing took 66 minutes at eight threads (20 GB) and went from 9,598 markers after its first pass to one after 64 iterations: an M2 wire of ``net11182`` against the keep-out's obstruction at its west edge, which the drawn layout does not hold, because the obstruction is not metal. The ECO stage (``make top-eco``) was tried on it and stopped after its first pass, which took 20 minutes over the whole die and left eight markers, so the final stage took the route stage's own database with its fill.
+
+.. image:: cpe_routed.png
+   :width: 500
+
+The picture shows M1 to M7 of the final GDS with the tiles' layout merged. The M6 and M7 straps cover the die, and the spine's logic, the SRAMs in the south and the keep-out north of center show through them.
+
+The flow's final report, with one extraction read at the slow corner, gives::
+
+    tns max -824.06
+    wns max -37.85
+    hold violation count 215
+
+The worst setup path runs from ``u_distributor.reserved[21]`` to ``g_ingress[0].u_ingress.head_data[7]``, where the late pop selects between the refill and the held beat, and the worst hold path (-58.7 ps) from the loader's ``row_data`` to tile 8's ``wt_data`` pins. The floorplan rules hold on the final layout (``make check-top-final``): aspect 1.132, channels 11.83 to 11.97 um, no cell, row or M1 to M5 shape over the keep-out, both top chains through all 5,209 scan flops, and 83.6% of the free core in use.
