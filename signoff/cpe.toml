@@ -34,20 +34,28 @@ modes = ["func"]
 reason = "both resets are asserted at their ports at any time and released through cpe_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode passes the reset ports straight to the reset trees, which the tester holds during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.request", "u_bridge.acknowledge", "u_reset.released"]
 reason = "four-phase request and acknowledge levels, and the core reset state seen by the APB side"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.held_write", "u_bridge.held_address", "u_bridge.held_wdata", "u_bridge.response_error", "u_bridge.response_data"]
+from = ["u_bridge.access_write", "u_bridge.access_address", "u_bridge.access_wdata", "u_bridge.response_error", "u_bridge.response_data"]
 reason = "held without reset while the synchronized level that qualifies them is in flight"
+
+[[crossing]]
+scheme = "other"
+from = ["g_tile[*].u_tile.res_data"]
+to = ["u_collector.g_capture[*].captured"]
+modes = ["func"]
+reason = "bit 63 of a tile's result word is tied low inside the tile, since the position word has 63 bits, so the tile's view gives it no clock; it never changes"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "in func, scan_en is 0 and a tile's scan_in reaches only scan inputs that it deselects; the shift mode times scan_in against clk"
 
 # Chains 16 and 17 are stitched by the flow; chains 0 to 15 run through the tiles in the RTL
 [[inserted]]
