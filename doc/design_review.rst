@@ -31,12 +31,12 @@ The plan was reviewed before the RTL was written, by working concrete cases thro
      - A registered ``pos_ready`` gives at most 0.5 words per cycle, below the 0.65 needed.
      - serious
      - Four-word egress FIFO at the east edge, popped by the raw ``pos_ready`` through an input buffer, with collector credits returned over a one-cycle wire.
-     - ``workload`` (consecutive ``pos_valid``), ``backpressure``, sign-off timing of ``pos_ready`` in func
+     - ``workload`` (consecutive ``pos_valid``), ``backpressure``. Sign-off of run p5: the ``pos_ready`` paths into the egress meet setup at TT (+147 ps) and at FF, and are not among the worst paths that the SS setup and the hold reports list. Their own slack at SS was not read out.
    * - R5
      - ``rst_n`` falls just after an edge while ``clus0_valid`` and ``clus0_ready`` are high. The ready flop still shows 1 at the next edge, the link counts the beat, and the port register has already been cleared.
      - serious
      - Superseded by S1: the handshake outputs are cleared by flops before the logic behind them is reset.
-     - ``core_reset``: ``rst_n`` at random phase in mid-traffic, no handshake after the outputs fall. Four-state simulation (``make check-xcheck-rtl``)
+     - ``core_reset``: ``rst_n`` at random phase in mid-traffic, no handshake after the outputs fall, on RTL and on the final netlists (sign-off ``gatesim`` of run p5, 18 of 18). Four-state simulation on RTL (``make check-xcheck-rtl``) and on p5's final netlist with the tile's (``scripts/xcheck.sh``, passes)
    * - R6
      - The core side performs an APB write after the APB side was told of the reset (pslverr = 1), or a reset clears read data after the acknowledge.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before the RTL was written, by working concrete cases thro
      - Each SRAM clocked every cycle draws about 2.9 mW against the 1.5 mW per SRAM of the IR budget.
      - moderate
      - One clock gate per SRAM, enabled only on an access.
-     - sign-off power per SRAM instance, ``ir``
+     - Sign-off of run p5 on the sustained workload: 0.197 mW for the SRAM the loader reads and 0.129 mW (leakage) for each of the others, from ``power/instances.tsv``. ``ir`` with 1.5 mW per SRAM: 1.35% on VDD and 1.47% on VSS, within 1.6%
    * - R9
      - The latency table left out the lane's result register and output stage, and M6 (horizontal) cannot carry buses north over the keep-out.
      - moderate

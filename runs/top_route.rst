@@ -55,3 +55,20 @@ The flow's final report, with one extraction read at the slow corner, gives::
     hold violation count 215
 
 The worst setup path runs from ``u_distributor.reserved[21]`` to ``g_ingress[0].u_ingress.head_data[7]``, where the late pop selects between the refill and the held beat, and the worst hold path (-58.7 ps) from the loader's ``row_data`` to tile 8's ``wt_data`` pins. The floorplan rules hold on the final layout (``make check-top-final``): aspect 1.132, channels 11.83 to 11.97 um, no cell, row or M1 to M5 shape over the keep-out, both top chains through all 5,209 scan flops, and 83.6% of the free core in use.
+
+Sign-off
+--------
+
+The first whole ``signoff run signoff/cpe.toml`` on p5's GDS and database (eight threads) passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid, power, ir, lvs, corners, parasitics, constrained, exceptions and sdc. The static drop at the chip's bump sites came to 1.35% on VDD and 1.47% on VSS, within the top's 1.6%, and with the tile's 0.24% within the 2% of the whole block. On the sustained workload the SRAM that the loader reads draws 0.197 mW and the other three 0.129 mW each, all leakage and well inside 1.5 mW.
+
+It failed these, each now a row of ``signoff/pending``::
+
+    FAIL  slack       setup -37.8 ps at SS, 62 endpoints; hold -56.2 ps at FF, 200 endpoints
+    FAIL  electrical  slew over 0.32 ns on 89 pins at SS; scan_out[17] without a port buffer
+    FAIL  clocks      clock slew 166.6 ps at TT on 32 register pins; 4 port registers 56.6 ps off the mean
+    FAIL  routing     one M2 marker of net11182 against the keep-out's obstruction
+    FAIL  crossings   3,187 unlisted crossings of three kinds, and two entries matching nothing
+
+The crossings were the configuration's: bit 63 of each tile's result word is tied low in the tile and has no clock in its view, the tiles' ``scan_in`` ports are free in func, and the final netlist names the bridge's held registers after its ``access_*`` outputs. With those entries named (and the shift-mode reset entry dropped, since signoff does not search shift) ``signoff run --only crossings`` passes 7 of 7.
+
+The project's own clock check on the final layout (``make check-clocks-top``) fails its 30 ps bar on the mean gap between the tile and top registers (-32.1 ps at SS) and shows the cause of the hold misses: tiles 8 and 11, the far tiles of row 2, see the clock at 458 and 461 ps against 259 to 310 ps for the rest. Row 2 lies beside the keep-out, so its row buffer, which would stand on the spine's center line, goes south of the keep-out, and its long net to the far tiles runs around it. The next run should place row 2's buffer, or one buffer for each half of every row, beside the keep-out in the spine.

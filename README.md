@@ -4,7 +4,7 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_placed.png" width="320" alt="placed top: sixteen tiles, spine with SRAMs and keep-out">
 
-**Status: the tile is signed off; the top is routed but not signed off.** The tile was routed to a GDS and gives SIGNOFF PASS in a whole `signoff run` with its figures recorded in `runs/signoff.csv` (run t5). The top was taken from the frozen RTL through synthesis, placement, its clock tree, global route (no overflow, setup and hold met on global-route parasitics) and detailed routing on the routed tile's views (run p5, `runs/top_route.rst`). Its detailed route ended with one marker, which the ECO stage reroutes, and its GDS and first whole sign-off run follow. CI runs signoff's function checks and early runs on both levels.
+**Status: the tile is signed off; the top is routed to GDS and has had its first whole sign-off run, which fails on timing, slew, clocks and one routing marker.** The tile was routed to a GDS and gives SIGNOFF PASS in a whole `signoff run` with its figures recorded in `runs/signoff.csv` (run t5). The top was taken from the frozen RTL to a GDS on the routed tile's views (run p5, `runs/top_route.rst`). Its sign-off run passes function, equivalence, LVS, power, IR drop and the constraints, and its misses stand in `signoff/pending`: setup -37.8 ps and hold -56.2 ps, clock slew and port-register skew, and one router marker against the keep-out. CI runs signoff's function checks and early runs on both levels.
 
 ## Targets and measured results
 
@@ -12,21 +12,21 @@ Figures come from the commit that carries this README unless a run is named. Flo
 
 | Target | Required | Measured | Where |
 |---|---|---|---|
-| Core clock | 959.6 ps | tile: setup +17.6 ps and hold +4.3 ps in sign-off (extracted, both modes and corners); top: setup +0.45 ps and hold met with its 10 ps margin on global-route parasitics | runs t5, p5 |
+| Core clock | 959.6 ps | tile: setup +17.6 ps and hold +4.3 ps in sign-off; top: setup -37.8 ps (62 endpoints) and hold -56.2 ps at FF (200 endpoints) in sign-off, both extracted | runs t5, p5 |
 | Throughput | at least 650 clusters per 1000 cycles | 799.0 (random class mix 780.6, no target) | top bench `workload`, `random_mix` on RTL |
 | Latency, last beat to position word | at most 114 cycles | 112 | top bench `latency_sizes` on RTL |
 | Lanes per tile | 3 to 5, nearest 22,000 placed tile cells | 5 (four lanes placed at 20,005 cells) | runs t1, t3 |
 | Tile cells | about 22,000 | 23,563 placed, 24,850 in the signed-off layout | runs t3, t5 |
 | Top cells | about 12,000 | 23,521 synthesized (tiles and SRAMs aside), of which 5,209 scan flops | run p5 |
 | Register file share of tile cell area | at most 50% | 17.2% | `make check-regfile` on the tile after its clock tree |
-| SLVT share of cells | at most 28% | tile 9.8%, top 0% | `make check-clocks-tile`, `check-clocks-top` (p4 clock tree) |
+| SLVT share of cells | at most 28% | tile 9.8%, top 0% | `make check-clocks-tile`, `check-clocks-top` on the final layouts |
 | Tile outline | near-square, 52% starting utilization | 84.51 x 84.51 um, 52.0% | run t3 |
 | Top outline | aspect at most 1.3, channels at most 12 um | 438.0 x 386.9 um, aspect 1.132, channels 11.83 and 11.97 um | run p2, floorplan check |
-| Keep-out | 30 x 30 um plus 5 um halo, no cells, no M1 to M5 | no cells, rows or M1 to M5 shapes | run p2, floorplan check |
+| Keep-out | 30 x 30 um plus 5 um halo, no cells, no M1 to M5 | no cells, rows or M1 to M5 shapes; 495 M7 and 430 M6 wire shapes over it | run p5, `make check-top-final` |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 29 of 30 and 20 of 20, top 30 of 30 (one more proved equivalent) and 20 of 20 | signoff `mutants` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.3% | signoff `coverage` |
-| Static IR drop | 0.4% in the tile, 1.6% at the top | tile 0.237% (VDD), 0.20% (VSS) | run t5 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 passed, 8 not applicable); top: see run p5 | runs t5, p5 |
+| Static IR drop | 0.4% in the tile, 1.6% at the top | tile 0.237% (VDD), 0.20% (VSS); top 1.35% (VDD), 1.47% (VSS) at the chip's bump sites | runs t5, p5 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 passed, 8 not applicable); top: not signed off, misses in `signoff/pending` | runs t5, p5 |
 
 The locked limits give 24,000 cells for the top and 44,000 for the tile, twice the requirements' estimates of 12,000 and 22,000. The top's synthesized count (23,521) is within the sign-off's bar but near twice the estimate, because each tile has two dispatch registers and one capture register of 64 bits at the top, all scan flops.
 
