@@ -116,3 +116,13 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - not run
      - not written
      - :doc:`top_route`
+   * - p5
+     - cpe, frozen RTL, routed tile's views
+     - GDS, sign-off run (fails: slack, electrical, clocks, routing)
+     - -37.8 extracted (sign-off)
+     - -824.1 (flow's final report)
+     - -56.2 at FF (sign-off)
+     - 0
+     - 1 (router)
+     - 4,904 top cells and taps, with 16 tiles and 4 SRAMs
+     - :doc:`top_route`

@@ -72,3 +72,12 @@ It failed these, each now a row of ``signoff/pending``::
 The crossings were the configuration's: bit 63 of each tile's result word is tied low in the tile and has no clock in its view, the tiles' ``scan_in`` ports are free in func, and the final netlist names the bridge's held registers after its ``access_*`` outputs. With those entries named (and the shift-mode reset entry dropped, since signoff does not search shift) ``signoff run --only crossings`` passes 7 of 7.
 
 The project's own clock check on the final layout (``make check-clocks-top``) fails its 30 ps bar on the mean gap between the tile and top registers (-32.1 ps at SS) and shows the cause of the hold misses: tiles 8 and 11, the far tiles of row 2, see the clock at 458 and 461 ps against 259 to 310 ps for the rest. Row 2 lies beside the keep-out, so its row buffer, which would stand on the spine's center line, goes south of the keep-out, and its long net to the far tiles runs around it. The next run should place row 2's buffer, or one buffer for each half of every row, beside the keep-out in the spine.
+
+Flat timing (``make check-flat-timing``) reads both levels' final netlists with each level's extraction, the tile's once for each of the 16 instances, one mode and corner a session. It fails, as the sign-off does, and on the same cause::
+
+    FLAT func slow: worst setup slack -208.6 ps, worst hold slack -4.7 ps
+    FLAT func fast: worst setup slack 164.7 ps, worst hold slack -79.4 ps
+
+The worst setup paths at SS run from the output stages of tiles 8 and 11 to their ``scan_out`` ports, which the func constraints time like any output; the worst functional path is the -37.8 ps that sign-off gives. The hold misses at FF run from the loader's ``row_data`` into the write registers of tiles 8 and 11 (-79.4 and -77.9 ps), 23 ps worse than sign-off reads them through the tile's view.
+
+The scan shift of all 18 chains (``make check-scan-top`` on p5's final netlist with the tile's) and the four-state reset check on the same netlists both pass.

@@ -61,10 +61,13 @@ The tools the project needs are those of the machine image: the `signoff` comman
 
 ## Closed and open
 
-Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top's flow through detailed routing on the routed tile's views; the project's own checks as scripts that fail on planted faults (scan shift through all 18 chains in Verilator, seen to pass on the top's global-route netlist; the four-state reset check on RTL, and on the top's global-route netlist; the register file share; clock insertion and spread with the SLVT share; the floorplan rules; flat timing); the top's LEF and Liberty views as scripts; CI.
+Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494 with the outlines of both levels in the specification; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top from synthesis to GDS on the routed tile's views and its first whole sign-off run; the project's own checks on the final layouts, each seen to fail on a planted fault: scan shift through all 18 chains (passes), the four-state reset check on RTL and on the final netlists (passes), the register file share (17.1%), clock insertion, spread and SLVT share (tile passes, top fails, below), the floorplan rules (pass) and flat timing (fails, below); the top's LEF and Liberty views as scripts; CI.
 
-Open, with the reason:
-- The top's GDS, its whole sign-off run, and the own checks on its final layout (scan shift, four-state, clocks, floorplan rules, flat timing).
-- The tile's hold margin is 4.3 ps, which flat timing at the top may read a few ps worse, and its scan_out port buffer is added by the ECO rather than by the stitch script.
-- The tile's abstract obstructs M4 as wide metal, so the top's flow sets its obstructions to the minimum width for spacing (`flow/scripts/top_tile_obstructions.tcl`). The abstract should carry that as DESIGNRULEWIDTH itself.
-- Each tile row's clock pins share one long net, and the far tiles see the clock later than the near ones. Balancing them by buffers (run p5b) cost 100 ps of insertion on every register and was not kept.
+Open, with the reason (run p5, `runs/top_route.rst`):
+- The top's sign-off fails on slack (setup -37.8 ps, 62 endpoints; hold -56.2 ps at FF, 200 endpoints), electrical (slew on 89 pins at SS, no port buffer on scan_out[17]), clocks (clock slew at 32 register pins, 4 port registers off the mean) and routing (one marker against the keep-out's obstruction). Each is a row of `signoff/pending`.
+- Tiles 8 and 11 see the clock about 180 ps after the other tiles, because row 2's clock buffer stands south of the keep-out and its net runs around it. This causes the hold misses into those tiles, fails the own clock check's 30 ps bar on the mean (-32.1 ps) and shows in flat timing (hold -79.4 ps at FF). The next run should place the buffers of each row beside the spine, off the keep-out.
+- The worst setup path is the late pop selecting the held beat of the ingress head register; the slew and clock-slew misses need repair on the routed database. A scripted timing ECO stage is the next step; the routing ECO stage exists but its first pass took 20 minutes over the die and left eight markers.
+- Flat timing also fails the tiles' scan_out ports in func (-208.6 ps at SS), which the func constraints time like functional outputs.
+- The tile's hold margin is 4.3 ps, and its scan_out port buffer is added by the ECO rather than by the stitch script; at the top, scan_out[17] has no port buffer.
+- The tile's abstract obstructs M4 as wide metal, so the top's flow sets those obstructions to the minimum width for spacing (`flow/scripts/top_tile_obstructions.tcl`). The abstract should carry that as DESIGNRULEWIDTH itself.
+- `runs/signoff.csv` has no figures of the top yet, so sign-off's `record` fails for it.
