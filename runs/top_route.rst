@@ -61,7 +61,11 @@ Sign-off
 
 The first whole ``signoff run signoff/cpe.toml`` on p5's GDS and database (eight threads) passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, placement, macros, grid, power, ir, lvs, corners, parasitics, constrained, exceptions and sdc. The static drop at the chip's bump sites came to 1.35% on VDD and 1.47% on VSS, within the top's 1.6%, and with the tile's 0.24% within the 2% of the whole block. On the sustained workload the SRAM that the loader reads draws 0.197 mW and the other three 0.129 mW each, all leakage and well inside 1.5 mW.
 
-It failed these, each now a row of ``signoff/pending``::
+The DRC deck ran on 344 of the die's 1,716 windows and passed, with the markers of the 17 rules that stock blocks break too left unjudged, as sign-off does. The run ended::
+
+    SIGNOFF FAIL cpe (not signed off): 24 passed; failed: crossings, routing, slack, clocks, electrical, record
+
+It failed these, each now a row of ``signoff/pending`` but the crossings::
 
     FAIL  slack       setup -37.8 ps at SS, 62 endpoints; hold -56.2 ps at FF, 200 endpoints
     FAIL  electrical  slew over 0.32 ns on 89 pins at SS; scan_out[17] without a port buffer
@@ -77,6 +81,8 @@ Flat timing (``make check-flat-timing``) reads both levels' final netlists with 
 
     FLAT func slow: worst setup slack -208.6 ps, worst hold slack -4.7 ps
     FLAT func fast: worst setup slack 164.7 ps, worst hold slack -79.4 ps
+    FLAT shift slow: worst setup slack 42.9 ps, worst hold slack 16.5 ps
+    FLAT shift fast: worst setup slack 499.0 ps, worst hold slack -73.6 ps
 
 The worst setup paths at SS run from the output stages of tiles 8 and 11 to their ``scan_out`` ports, which the func constraints time like any output; the worst functional path is the -37.8 ps that sign-off gives. The hold misses at FF run from the loader's ``row_data`` into the write registers of tiles 8 and 11 (-79.4 and -77.9 ps), 23 ps worse than sign-off reads them through the tile's view.
 

@@ -4,7 +4,7 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_placed.png" width="320" alt="placed top: sixteen tiles, spine with SRAMs and keep-out">
 
-**Status: the tile is signed off; the top is routed to GDS and has had its first whole sign-off run, which fails on timing, slew, clocks and one routing marker.** The tile was routed to a GDS and gives SIGNOFF PASS in a whole `signoff run` with its figures recorded in `runs/signoff.csv` (run t5). The top was taken from the frozen RTL to a GDS on the routed tile's views (run p5, `runs/top_route.rst`). Its sign-off run passes function, equivalence, LVS, power, IR drop and the constraints, and its misses stand in `signoff/pending`: setup -37.8 ps and hold -56.2 ps, clock slew and port-register skew, and one router marker against the keep-out. CI runs signoff's function checks and early runs on both levels.
+**Status: the tile is signed off; the top is routed to GDS and has had its first whole sign-off run, which fails on timing, slew, clocks and one routing marker.** The tile was routed to a GDS and gives SIGNOFF PASS in a whole `signoff run` with its figures recorded in `runs/signoff.csv` (run t5). The top was taken from the frozen RTL to a GDS on the routed tile's views (run p5, `runs/top_route.rst`). Its sign-off run passes function, equivalence, DRC, LVS, power, IR drop and the constraints (24 checks), and its misses stand in `signoff/pending`: setup -37.8 ps and hold -56.2 ps, clock slew and port-register skew, and one router marker against the keep-out. CI runs signoff's function checks and early runs on both levels.
 
 ## Targets and measured results
 
@@ -61,7 +61,7 @@ The tools the project needs are those of the machine image: the `signoff` comman
 
 ## Closed and open
 
-Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494 with the outlines of both levels in the specification; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top from synthesis to GDS on the routed tile's views and its first whole sign-off run; the project's own checks on the final layouts, each seen to fail on a planted fault: scan shift through all 18 chains (passes), the four-state reset check on RTL and on the final netlists (passes), the register file share (17.1%), clock insertion, spread and SLVT share (tile passes, top fails, below), the floorplan rules (pass) and flat timing (fails, below); the top's LEF and Liberty views as scripts; CI.
+Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494 with the outlines of both levels in the specification; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top from synthesis to GDS on the routed tile's views and its first whole sign-off run; the project's own checks on the final layouts, each seen to fail on a planted fault: scan shift through all 18 chains (passes), the four-state reset check on RTL and on the final netlists (passes), the register file share (17.1%), clock insertion, spread and SLVT share (tile passes, top fails, below), the floorplan rules (pass) and flat timing (func fails at both corners and shift at FF, below); the top's LEF and Liberty views as scripts; CI.
 
 Open, with the reason (run p5, `runs/top_route.rst`):
 - The top's sign-off fails on slack (setup -37.8 ps, 62 endpoints; hold -56.2 ps at FF, 200 endpoints), electrical (slew on 89 pins at SS, no port buffer on scan_out[17]), clocks (clock slew at 32 register pins, 4 port registers off the mean) and routing (one marker against the keep-out's obstruction). Each is a row of `signoff/pending`.
