@@ -61,7 +61,7 @@ The tools the project needs are those of the machine image: the `signoff` comman
 
 ## Closed and open
 
-Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494 with the outlines of both levels in the specification; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top from synthesis to GDS on the routed tile's views and its first whole sign-off run; the project's own checks on the final layouts, each seen to fail on a planted fault: scan shift through all 18 chains (passes), the four-state reset check on RTL and on the final netlists (passes), the register file share (17.1%), clock insertion, spread and SLVT share (tile passes, top fails, below), the floorplan rules (pass) and flat timing (func fails at both corners and shift at FF, below); the top's LEF and Liberty views as scripts; CI.
+Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494 with the outlines of both levels in the specification; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS); the top from synthesis to GDS on the routed tile's views and its first whole sign-off run; the project's own checks on the final layouts, each seen to fail on a planted fault: scan shift through all 18 chains (passes), the four-state reset check on RTL and on the final netlists (passes), the register file share (17.1%), clock insertion, spread and SLVT share (tile passes, top fails, below), the floorplan rules (pass) and flat timing (func fails at both corners and shift at FF, below); the top's LEF and Liberty views, and every hand-off view of both levels from `make views` on p5; the top's sign-off figures in `runs/signoff.csv` (p5, written by a `--record` run of the checks that give them); CI.
 
 Open, with the reason (run p5, `runs/top_route.rst`):
 - The top's sign-off fails on slack (setup -37.8 ps, 62 endpoints; hold -56.2 ps at FF, 200 endpoints), electrical (slew on 89 pins at SS, no port buffer on scan_out[17]), clocks (clock slew at 32 register pins, 4 port registers off the mean) and routing (one marker against the keep-out's obstruction). Each is a row of `signoff/pending`.
@@ -70,4 +70,3 @@ Open, with the reason (run p5, `runs/top_route.rst`):
 - Flat timing also fails the tiles' scan_out ports in func (-208.6 ps at SS), which the func constraints time like functional outputs.
 - The tile's hold margin is 4.3 ps, and its scan_out port buffer is added by the ECO rather than by the stitch script; at the top, scan_out[17] has no port buffer.
 - The tile's abstract obstructs M4 as wide metal, so the top's flow sets those obstructions to the minimum width for spacing (`flow/scripts/top_tile_obstructions.tcl`). The abstract should carry that as DESIGNRULEWIDTH itself.
-- `runs/signoff.csv` has no figures of the top yet, so sign-off's `record` fails for it.
