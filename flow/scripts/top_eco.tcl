@@ -117,6 +117,40 @@ foreach pin $pins {
   }
 }
 utl::info FLW 987 "[llength $pins] endpoints miss hold on the extracted wires, [llength $hold_plan] of them with setup to spare"
+
+# Slew on the extracted wires
+# repair_design below estimates every wire again, and in run p7 two drivers
+# that it passed broke the slew limit in sign-off on their extracted nets
+# (OA21x2 cells, 0.349 and 0.328 ns at SS into tile 15 and the egress, with no
+# larger size in the library). Run p7b took every net whose pins read over
+# 315 ps by their slew property instead, 143 nets where the limit check listed
+# 9 pins, and the reroute of their buffers left 209 markers. The nets are
+# therefore taken from the timer's own limit check on the extraction: each
+# net with a violating pin gets a BUFx12f beside its driver after the repair,
+# which then drives all of the net's loads, if the net still has that driver
+# and its setup slack at the driver allows the buffer's delay (20 ps).
+set slew_report $::env(REPORTS_DIR)/5_4_eco_slew_before.rpt
+report_check_types -max_slew -violators -no_line_splits > $slew_report
+set handle [open $slew_report]
+set slew_text [read $handle]
+close $handle
+set slew_plan {}
+foreach line [split $slew_text "\n"] {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  if {![regexp {^\s*(\S+)\s+[-0-9.eE]+\s+[-0-9.eE]+\s+-[0-9.eE]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    utl::error FLW 988 "Unread line of the slew check: $line"
+  }
+  set pin [get_pins $pin_name]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  dict set slew_plan [$net getName] [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+}
+utl::info FLW 989 "[dict size $slew_plan] nets break the slew limit on the extracted wires"
 step_done extraction
 
 # Placement and connections before repair
@@ -173,6 +207,7 @@ if {![string match clock_balance* [$register_head getName]]} {
 }
 
 # Repair
+set ::top_eco_stage 1
 source $::env(TOP_SCRIPTS_DIR)/top_pre_grt.tcl
 log_cmd global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
@@ -254,6 +289,43 @@ foreach entry $hold_plan {
 }
 estimate_parasitics -placement
 utl::info FLW 984 "$hold_fixes buffers ahead of $hold_pins hold endpoints that the repair left"
+
+set slew_fixes 0
+dict for {net_name driver_name} $slew_plan {
+  lassign $driver_name inst_name term_name
+  set inst [$block findInst $inst_name]
+  set driver [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+  set net [expr {$driver eq "NULL" ? "NULL" : [$driver getNet]}]
+  if {$net eq "NULL" || [$net getName] ne $net_name} {
+    utl::warn FLW 992 "$net_name was changed by the repair and gets no slew buffer"
+    continue
+  }
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set setup [get_property $driver_pin slack_max]
+  if {$setup < 20} {
+    utl::warn FLW 993 [format "%s keeps its slew miss: %.1f ps of setup slack at its driver" $net_name $setup]
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] slew_fix_$slew_fixes]
+  set output [odb::dbNet_create $block slew_fix_net_$slew_fixes]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr slew_fixes
+}
+estimate_parasitics -placement
+utl::info FLW 994 "$slew_fixes BUFx12f drive the nets that broke the slew limit when extracted"
 step_done repair
 
 # Only new and resized cells move

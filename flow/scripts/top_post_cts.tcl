@@ -87,6 +87,43 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 utl::info FLW 959 "$branch_clones clock branch clones drive $cloned_sinks sinks whose estimated slew was over 100 ps"
 
+# Registers on port paths
+# The registers that timing paths from the clk-timed data inputs reach, and
+# those that start paths to the data outputs. Sign-off holds them within 5% of
+# the period (48 ps) of the mean clock arrival of the top's registers.
+set port_registers {}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match {scan_*} [get_name $port]] && [get_name $port] ni {test_mode rst_n presetn}} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match {scan_*} [get_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+# Paths go stale once timing is queried again, so the ends of each search are
+# collected before the next.
+set port_pins {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 10] {
+  lappend port_pins [get_property $path startpoint]
+}
+foreach pin $port_pins {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell] == 1} {
+    dict set port_registers [sta::sta_to_db_inst $cell] 1
+  }
+}
+utl::info FLW 964 "[dict size $port_registers] registers on port paths"
+
+# Port register taps
+source [file join [file dirname [info script]] top_port_taps.tcl]
+
 # Tile tree
 # A trunk runs from the clock port up the spine's center line to the channel
 # between tile rows 1 and 2, and splits north and south to a hub in the
@@ -339,38 +376,7 @@ repair_timing_helper
 # paths that the later clock shortens. Before the first repair, the same rule
 # took 635 registers and 371 buffers on run p7's tree, most of which the
 # repair would have met by sizing.
-# Registers on port paths keep their clock: sign-off holds them within 5% of the
-# period of the mean arrival (run p7's egress head registers, delayed here,
-# stood up to 110 ps from it).
-set port_registers {}
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match {scan_*} [get_name $port]] && [get_name $port] ni {test_mode rst_n presetn}} {
-    lappend data_inputs $port
-  }
-}
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match {scan_*} [get_name $port]]} {
-    lappend data_outputs $port
-  }
-}
-# Paths go stale once timing is queried again, so the ends of each search are
-# collected before the next.
-set port_pins {}
-foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_pins [get_property $path endpoint]
-}
-foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 10] {
-  lappend port_pins [get_property $path startpoint]
-}
-foreach pin $port_pins {
-  set cell [get_cells -quiet -of_objects $pin]
-  if {[llength $cell] == 1} {
-    dict set port_registers [sta::sta_to_db_inst $cell] 1
-  }
-}
-utl::info FLW 964 "[dict size $port_registers] registers on port paths keep their clock"
+# Registers on port paths keep their clock (see Port register taps above).
 
 set leaf_groups {}
 foreach inst [$block getInsts] {

@@ -14,3 +14,25 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # Flow margins on paths into the tiles
 source [file join [file dirname [info script]] top_tile_margins.tcl]
+
+# Port budgets on global routes
+# The constraints count the port budgets from the register clock pin nearest
+# the mean arrival, which is picked when they are read. Read at the tree stage
+# on placement estimates, they picked a register that on run p8's global
+# routes read the port paths 12 ps better than a choice on those routes
+# (setup +0.05 ps against -12.1 ps), and on run p7's extraction 25 ps better
+# than sign-off. Before the global-route stage repairs, the design is
+# therefore routed once, the constraints are read again on those routes, and
+# the stage's own global route follows. The ECO reads them on its extraction
+# and skips this.
+if {![info exists ::top_eco_stage]} {
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_read.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC)
+  source [file join [file dirname [info script]] top_tile_margins.tcl]
+  set_propagated_clock [all_clocks]
+  utl::info FLW 968 "Constraints read again on the global routes"
+}
