@@ -40,7 +40,7 @@ signoff-tile: tile-flow
 	signoff run signoff/cpe_tile.toml -j 4 --out $(BUILD)/signoff/cpe_tile
 
 signoff-top: tile-flow
-	$(MAKE) -j1 --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-bumps top-abstract-views
+	$(MAKE) -j1 --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps top-abstract-views
 	signoff run signoff/cpe.toml -j 8 --out $(BUILD)/signoff/cpe
 
 # Hand-off views of both levels

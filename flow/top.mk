@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: check-top-final check-top-final-bad top-eco top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: check-top-final check-top-final-bad top-eco top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco-2 top-final \
   top-bumps top-timing top-check top-early top-image top-routed-image top-abstract-views
 
 top-abstract:
@@ -49,6 +49,12 @@ top-route: top-grt
 top-eco:
 	$(TOP_FLOW) NUM_CORES=8 TOP_SCRIPTS_DIR=$(CURDIR)/flow/scripts DETAILED_ROUTE_END_ITERATION=12 \
 	  SETUP_SLACK_MARGIN=5 TOP_ECO_SETUP_MARGIN=20 run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# A second round on the first one's result, for what the first left on its
+# final extraction
+top-eco-2:
+	$(TOP_FLOW) NUM_CORES=8 TOP_SCRIPTS_DIR=$(CURDIR)/flow/scripts DETAILED_ROUTE_END_ITERATION=12 TOP_ECO_ROUND=2 \
+	  SETUP_SLACK_MARGIN=5 TOP_ECO_SETUP_MARGIN=20 run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
 top-final:
 	$(TOP_FLOW) do-finish

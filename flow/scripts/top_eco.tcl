@@ -1,7 +1,31 @@
 # Post-route timing and electrical repair of the top, with routing of the nets it touched
+#
+# The first round (TOP_ECO_ROUND 1) starts from the detailed route
+# (5_2_route.odb) and the router's marker report; a second round starts from
+# the first one's result (5_route.odb), with its fill taken out, and the first
+# round's marker report. Each round writes 5_route.odb with fill.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set round [expr {[info exists ::env(TOP_ECO_ROUND)] ? $::env(TOP_ECO_ROUND) : 1}]
+if {$round == 1} {
+  set eco_input 5_2_route.odb
+  set marker_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  set stem 5_4_eco
+  set fix_prefix ""
+} else {
+  set eco_input 5_route.odb
+  set marker_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set stem 5_5_eco
+  # The first round's cell and net names stand
+  set fix_prefix eco${round}_
+}
+load_design $eco_input 5_1_grt.sdc
+# A second round starts from a filled layout: the fill goes before any
+# parasitics are read (taken out later, it left the estimator inconsistent,
+# EST-0104), and comes back at the end.
+if {$round > 1} {
+  remove_fillers
+}
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
@@ -61,19 +85,19 @@ proc report_figures {label figures} {
 # first pass, against none without extraction). The wires before repair are
 # therefore extracted in a session of their own, and those after it only once
 # the result is written.
-set extraction $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+set extraction $::env(OBJECTS_DIR)/${stem}_extract.tcl
 set handle [open $extraction w]
-puts $handle [join {
-  {source $::env(SCRIPTS_DIR)/load.tcl}
-  {load_design 5_2_route.odb 5_1_grt.sdc}
-  {define_process_corner -ext_model_index 0 X}
-  {extract_parasitics -ext_model_file $::env(RCX_RULES)}
-  {write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef}
-  {file delete $::env(DESIGN_NAME).totCap}
-} "\n"]
+puts $handle [join [list \
+  {source $::env(SCRIPTS_DIR)/load.tcl} \
+  "load_design $eco_input 5_1_grt.sdc" \
+  {define_process_corner -ext_model_index 0 X} \
+  {extract_parasitics -ext_model_file $::env(RCX_RULES)} \
+  "write_spef $::env(RESULTS_DIR)/${stem}_before.spef" \
+  {file delete $::env(DESIGN_NAME).totCap} \
+] "\n"]
 close $handle
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $extraction >@ stdout 2>@ stderr
-read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_parasitics $::env(RESULTS_DIR)/${stem}_before.spef
 
 # The port budgets count from the register clock pin nearest the mean clock
 # arrival, which sign-off picks on the extracted wires. Read before any wire,
@@ -129,7 +153,7 @@ utl::info FLW 987 "[llength $pins] endpoints miss hold on the extracted wires, [
 # net with a violating pin gets a BUFx12f beside its driver after the repair,
 # which then drives all of the net's loads, if the net still has that driver
 # and its setup slack at the driver allows the buffer's delay (20 ps).
-set slew_report $::env(REPORTS_DIR)/5_4_eco_slew_before.rpt
+set slew_report $::env(REPORTS_DIR)/${stem}_slew_before.rpt
 report_check_types -max_slew -violators -no_line_splits > $slew_report
 set handle [open $slew_report]
 set slew_text [read $handle]
@@ -227,7 +251,13 @@ log_cmd repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -sequence "vt_swap,sizeup,swap" -verbose
 
 # Slew and hold on estimated wires
-log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+# In a second round, repair_design stopped on a net that the first round had
+# changed, whose global route the database no longer holds (RSZ-0074), and
+# the hold repair builds buffers from the same routes. That round therefore
+# mends hold and slew by the plans taken from its extraction alone.
+if {$round == 1} {
+  log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+}
 
 # SRAM clock gates
 # Each SRAM's clock gate drives the SRAM's clock pin about 45 um away, and in
@@ -255,8 +285,10 @@ foreach gate [$block getInsts] {
 }
 
 
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+if {$round == 1} {
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
 
 # Hold endpoints that the repair leaves
 # repair_timing -hold can stop with endpoints short of its margin (RSZ-0064),
@@ -275,8 +307,8 @@ foreach entry $hold_plan {
   set inst [$load getInst]
   for {set buffer_index 0} {$buffer_index < $count} {incr buffer_index} {
     set net [$load getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] hold_fix_$hold_fixes]
-    set output [odb::dbNet_create $block hold_fix_net_$hold_fixes]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${fix_prefix}hold_fix_$hold_fixes]
+    set output [odb::dbNet_create $block ${fix_prefix}hold_fix_net_$hold_fixes]
     $load disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -306,8 +338,8 @@ dict for {net_name driver_name} $slew_plan {
     utl::warn FLW 993 [format "%s keeps its slew miss: %.1f ps of setup slack at its driver" $net_name $setup]
     continue
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] slew_fix_$slew_fixes]
-  set output [odb::dbNet_create $block slew_fix_net_$slew_fixes]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${fix_prefix}slew_fix_$slew_fixes]
+  set output [odb::dbNet_create $block ${fix_prefix}slew_fix_net_$slew_fixes]
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver} {
       $iterm disconnect
@@ -368,7 +400,7 @@ dict for {name terms} $pins_after {
 set touched [llength $nets]
 
 # Nets with markers in the router's last report
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set report [open $marker_report]
 set names {}
 foreach line [split [read $report] "\n"] {
   if {[regexp {^\s*srcs:} $line]} {
@@ -418,12 +450,16 @@ step_done global_route
 # The router can stop in its first pass with DRT-1231, a pin without access
 # point, on a net that the repair did not touch. That net loses its wires too,
 # and the router runs once more.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 set passes 1
 set blocked 0
 file delete $drc_report
-if {[catch {tee -variable router_output [list log_cmd detailed_route {*}$route_args]} message]} {
+if {[llength $nets] == 0} {
+  # Nothing changed and no markers: the routing stands, with an empty report.
+  set passes 0
+  close [open $drc_report w]
+} elseif {[catch {tee -variable router_output [list log_cmd detailed_route {*}$route_args]} message]} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_output]
   if {[llength $pins] == 0} {
     error $message
@@ -475,16 +511,16 @@ if {$markers == 0 && $routed} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 } else {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  orfs_write_db $::env(RESULTS_DIR)/${stem}-failed.odb
 }
 step_done fill
 
 # Extracted timing after repair
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $::env(RESULTS_DIR)/${stem}.spef
 file delete $::env(DESIGN_NAME).totCap
-read_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
+read_parasitics $::env(RESULTS_DIR)/${stem}.spef
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set after [timing_figures]
@@ -492,7 +528,7 @@ report_figures "After repair" $after
 step_done final_extraction
 
 # Summary
-set summary [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+set summary [open $::env(REPORTS_DIR)/${stem}.txt w]
 puts $summary [format "%-38s %10s %10s" "" before after]
 foreach {key label digits} {
   setup_wns "setup WNS at slow (ps)" 1 setup_tns "setup TNS at slow (ps)" 1
