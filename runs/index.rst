@@ -206,4 +206,23 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - not run
      - 30,356 cells
      - :doc:`top_closure`
-
+   * - p9b
+     - cpe, p8's placement, port register taps, constraints read at global route, two ECO rounds
+     - GDS, whole sign-off (failed record only)
+     - +24.7 (sign-off)
+     - 0
+     - +0.057 at FF (sign-off)
+     - 0
+     - 0
+     - 122,106 design area, 73%
+     - :doc:`top_closure`
+   * - p9c
+     - cpe, as p9b with the branch heads of the late port registers fed anew
+     - ECO stopped with 769 router markers
+     - +23.8 (ECO's extraction)
+     - 0
+     - +5.7 at FF (ECO's extraction)
+     - 0
+     - 769
+     - not taken
+     - :doc:`top_closure`

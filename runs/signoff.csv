@@ -2,19 +2,19 @@ name,figure,value
 cpe,bench_clusters_per_kcycle,799
 cpe,bench_latency_cycles,112
 cpe,bench_random_mix_clusters_per_kcycle,780.6
-cpe,cell_area_um2,4344.42
+cpe,cell_area_um2,4547.53
 cpe,core_area_um2,167708
 cpe,die_area_um2,169485
-cpe,excepted_endpoints,2094
+cpe,excepted_endpoints,2096
 cpe,exceptions,26
-cpe,hold_slack_ns,0.007693
+cpe,hold_slack_ns,5.7e-05
 cpe,max_delays_ns,15.9596
 cpe,period_ns,0.9596
-cpe,power_mw,147.006
-cpe,setup_slack_ns,-0.006084
+cpe,power_mw,149.183
+cpe,setup_slack_ns,0.024699
 cpe,synth_cells,23501
 cpe,timed_endpoints,26080
-cpe,wire_length_um,613863
+cpe,wire_length_um,617648
 cpe_tile,bench_cycles,9472
 cpe_tile,bench_tile_clusters_per_kcycle,51.02
 cpe_tile,bench_tile_latency_cycles,106

@@ -299,3 +299,120 @@ What the runs of p7 to p8 leave
 * The flow picks the reference register of the port budgets when it reads the constraints, at the tree stage, and global route and detailed routing keep that choice; on the extracted wires sign-off picks another and reads the port paths 12 to 25 ps worse. The ECO reads the constraints again; the global route stage does not yet.
 * The ECO's hold fixes decided on the extraction (commit 879351a) ran only together with the slew buffers that commit 9cfd2d0 took out again.
 * The useful skew met the ingress head paths that limited p5 and p6, so registering the pop decision is no longer the only way left for them; it remains the fix that needs no skew.
+
+Runs p9, p9b and p9c: port register taps
+----------------------------------------
+
+.. image:: cpe_routed_p9b.png
+   :width: 640
+   :alt: routed top of run p9b: tiles outlined, keep-out hatched, top routing by layer
+
+p8 left the port registers at the far end of the register tree 61 to 71 ps after the mean at global route. Runs p9b and p9c took p8's placement (p7's, on the tile views of run t5) through the tree stage, global route, detailed routing and the ECO, with two changes against p8 that both runs share:
+
+* The global-route stage routes the design once before its repair and reads the constraints again on those routes (``top_pre_grt.tcl``), so that the port budgets count from the register that the routes put nearest the mean, and its own global route follows. In p8 the choice made at the tree stage read 12 ps better than a choice on the routes.
+* The ECO takes the nets for its slew buffers from the timer's own limit check on the extraction, and skips a net whose driver has under 20 ps of setup slack.
+
+They differ in how the late port registers are brought to the mean (``top_port_taps.tcl``). Port registers of the clk tree more than 20 ps from the mean register arrival are grouped by place (30 um). In p9b each group gets a BUFx24 tap at its centre; in p9c the group's branch head, the highest clock buffer above it (up to four levels) whose registers are all more than 20 ps late, is fed anew and takes its neighbours along. In both, the feed is a register-tree net within 120 um that a wire model (0.35 ps/um and the measured tap delay) ranks best, and the four best are each tried with parasitics estimated again. A first start of p9 also took the clock gates on port paths (which sign-off does not count as registers) and was stopped in global route.
+
+The tree stage's lines (SS, placement estimate)::
+
+   p9b  [INFO FLW-0965] port_tap_0 feeds 7 port registers from clknet_4_5_0_clk_regs: 7.5 ps from the mean (74.3 before)
+   p9b  [INFO FLW-0965] port_tap_1 feeds 1 port registers from clknet_4_2_0_clk_regs: -1.7 ps from the mean (36.9 before)
+   p9b  [INFO FLW-0965] port_tap_2 feeds 2 port registers from clknet_4_8_0_clk_regs: 4.9 ps from the mean (37.4 before)
+   p9c  [INFO FLW-0969] clkbuf_5_27__f_clk_regs heads 109 registers, 7 of them on port paths, 74.3 ps from the mean
+   p9c  [INFO FLW-0969] clkbuf_5_16__f_clk_regs_clone2 heads 158 registers, 3 of them on port paths, 37.4 ps from the mean
+   p9c  [INFO FLW-0965] clkbuf_5_27__f_clk_regs feeds 7 port registers from clknet_1_0_0_clk_regs: -12.4 ps from the mean (74.3 before)
+   p9c  [INFO FLW-0965] clkbuf_5_16__f_clk_regs_clone2 feeds 3 port registers from clknet_leaf_9_clk: 8.8 ps from the mean (37.4 before)
+
+Both kept the 10 gate clones and 6 branch clones of p8; the useful skew took 190 buffers for 287 registers (p9b) and 203 for 344 (p9c). The tree's hold repair inserted 2,767 and 2,742 buffers; p8's log gives 803 for the same area (+0.2%), since its buffer count restarts when the repair undoes a move, so the counts do not compare. At global route (no overflow in either), the project's probe with the constraints read again on the global-route wires gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS setup, FF hold)
+     - p8
+     - p9b
+     - p9c
+   * - setup WNS (ps)
+     - -12.1
+     - -5.0
+     - +1.3
+   * - hold WNS (ps)
+     - +0.8
+     - +1.4
+     - -1.9
+   * - port registers more than 40 ps from the mean
+     - 10 (up to +71)
+     - 0
+     - 0
+   * - global route's hold buffers
+     - 927
+     - 869
+     - 665
+   * - highest clock-pin slew off the macros (ps)
+     - 210
+     - 232 (port_tap_2/A)
+     - 196
+   * - tile clock pins, spread (ps)
+     - not taken
+     - 51.6
+     - 49.6
+
+p9b was routed first (detailed route at eight threads, 62 minutes, one M2 spacing marker against a tile obstruction), and p9c beside it at six threads. p9b's ECO (``reports/5_4_eco.txt``, 33 minutes of it in the reroute of 899 nets)::
+
+                                              before      after
+   setup WNS at slow (ps)                      -21.3        9.7
+   setup endpoints at slow                         2          0
+   hold WNS at fast (ps)                       -15.8       -0.8
+   hold endpoints at fast                         34          2
+   slew violations, both corners (pins)           12          0
+
+   [INFO FLW-0987] 34 endpoints miss hold on the extracted wires, 28 of them with setup to spare
+   [INFO FLW-0989] 3 nets break the slew limit on the extracted wires
+   [INFO FLW-0984] 42 buffers ahead of 20 hold endpoints that the repair left
+   [INFO FLW-0994] 3 BUFx12f drive the nets that broke the slew limit when extracted
+   cells added 439, resized 27, removed 0; detailed route passes 1, markers left 0
+
+``signoff run signoff/cpe.toml --only slack,electrical,clocks,routing`` on p9b after ``make top-final`` gave clocks PASS (port skew 36.2 ps against 48, clock-pin slew 38.9 ps at TT against 60), routing PASS, electrical with nothing over a limit (it failed only on the pending row for the clock slews, which nothing fails under any more), setup +9.655 ps at SS, and hold -0.841 ps at FF on two endpoints, from tile 11's ``res_data[24]`` into the collector's capture register. The ECO's own extraction had read the same two figures (+9.7 and -0.8 ps).
+
+A second ECO round (commit 0e348d0, ``make top-eco-2``) starts from the first one's result. It read the two hold endpoints on its own extraction and mended them by the plan alone, since on the routed database repair_design and the hold repair stopped on a net whose global route was gone (``RSZ-0074``); its setup sizing, aimed at +20 ps, swapped 27 cells' threshold. ``reports/5_5_eco.txt``::
+
+                                              before      after
+   setup WNS at slow (ps)                        9.7       24.7
+   hold WNS at fast (ps)                        -0.8        0.1
+   hold endpoints at fast                          2          0
+   slew violations, both corners (pins)            0          0
+
+   cells added 4, resized 27, removed 0
+   nets routed again 78 (78 changed by the repair, 0 with markers, 0 without pin access)
+   detailed route passes 1, markers left 0
+   step times (s): extraction 65 repair 35 placement 2 global_route 2 detailed_route 2067 fill 8 final_extraction 57
+
+The router's passes took as long for 78 nets as the first round's for 899, so the second round adds about 35 minutes to ``make signoff``.
+
+p9c's ECO read setup +8.4 ps and hold -8.8 ps (14 endpoints) before repair and +23.8 and +5.7 ps after it, but its reroute of 745 nets stalled at 769 markers from the fourth pass to the twelfth (479 shorts, 209 end-of-line keep-outs, clustered on M3 around x = 98 um, y = 255 to 275 um), so it wrote no layout. That cluster was not traced; p9b goes on.
+
+``signoff run signoff/cpe.toml -j 8`` on p9b after round 2 and ``make top-final top-bumps top-abstract-views`` (with ``signoff/pending`` emptied of the top's rows) passed 29 checks, drc (3,563 s) and lvs among them, and failed one::
+
+   PASS  electrical   13 of 13 items passed, 114 s
+   PASS  slack        36 of 36 items passed, 115 s
+   PASS  clocks       16 of 16 items passed, 409 s
+   PASS  routing      6 of 6 items passed, 648 s
+   PASS  lvs          7 of 7 items passed, 773 s
+   PASS  ir           2 of 2 items passed, 808 s
+   PASS  drc          3 of 3 items passed, 3563 s
+   FAIL  record       15 of 18 items passed, 0 s
+           fail cell_area_um2: 4547.5, recorded as 4344.4 (within 86.9)
+           fail excepted_endpoints: 2096, recorded as 2094 (within 0.02)
+           fail setup_slack_ns: 0.024699, recorded as -0.006084 (within 0.0192)
+   SIGNOFF FAIL cpe (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: setup +24.7 ps at SS, hold +0.057 ps at FF (+9.5 ps at TT, +15.5 ps at SS), port skew 36.2 ps, clock-pin slew 38.9 ps at TT, clock latency 557 ps at SS, IR drop 1.52%, power 149.2 mW, 31,095 placed cells and 365,419 at both levels. ``record`` compares the figures with ``runs/signoff.csv``, which held p6's; ``signoff run --only size,placement,exceptions,slack,power,routing --record`` wrote p9b's figures into it. A whole run against the renewed record was not made.
+
+The project's own checks on p9b's final layout and the sign-off's extraction:
+
+* ``make check-clocks-top`` fails its mean gap at SS: tile registers at 562.5 ps against the top's 596.5 ps, -34.0 ps against the 30 ps bar (+4.9 ps at FF). The ECO's BUFx16f ahead of the register tree, added by a rule taken from p6 (which had +30.6 ps at FF), now delays the top's registers too far at SS; without it the gap would be about -16 ps at SS and +16 ps at FF by p6's figures for that buffer (17.5 and 10.8 ps). The ECO should add it only when the extracted gap asks for it. Tile clock pins: spread 31.0 ps at SS and 35.4 ps at FF (p6: 40.2 and 41.5), against the 20 ps aim. SLVT share 0%.
+* ``make check-flat-timing``: func at SS passes (setup +19.3 ps, hold +14.4 ps), shift at SS passes (+68.4, +28.7 ps); func at FF fails hold by 1.7 ps (p6: -11.6 ps), from tile 15's ``u_output_stage.word[44]`` into the collector's ``captured[44]``, whose clock comes through the branch clone whose input wire gives 93.6 ps at FF. The flow's 20 ps margin covers the paths that tiles capture, not the ones that the top captures from the tiles. Shift at FF was not reached: the check stops at the first failing corner.
+* ``make check-top-final``, ``make check-xcheck-netlist``, ``make check-scan-top`` and ``make check-lef`` pass (the top LEF: 321 signal pins on three edges, 632 obstructions each with a DESIGNRULEWIDTH).
+
+What p9b leaves: the mean gap and the flat hold miss above, both from the register tree's late branch near the egress and tile 15; p9c's way (the whole late branch fed anew) met the tree and its timing (+23.8 ps, +5.7 ps after its ECO) but its ECO's reroute stalled. The second ECO round costs a whole router run (34 minutes for 78 nets).
