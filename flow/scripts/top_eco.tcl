@@ -209,8 +209,12 @@ foreach inst [$block getInsts] {
 # way, since the tile tree's long legs hardly speed up at FF while the register
 # tree's buffers do. The tree stage balances the slow corner alone. One BUFx16f
 # ahead of the register tree (17.5 ps at SS and 10.8 ps at FF on p6) centres
-# both, at about -19 and +20 ps. It is added once: a database that has it
-# keeps it.
+# both, at about -19 and +20 ps. Added in every case, it took run p9b to
+# -34.0 ps at SS (+4.9 ps at FF): p9b's tree had the tiles 16.5 ps early at SS
+# already. The FF gap stood about 32 ps above the SS gap in both runs, so the
+# buffer is added only where the extracted SS gap (tile registers less top
+# registers, the tile's slow view giving its insertion) is above -10 ps, that
+# is where FF would be over about +22 ps. A database that has it keeps it.
 set clock_net [[$block findBTerm clk] getNet]
 set register_loads {}
 foreach iterm [$clock_net getITerms] {
@@ -223,11 +227,44 @@ if {[llength $register_loads] != 1} {
 }
 set register_head [[lindex $register_loads 0] getInst]
 if {![string match clock_balance* [$register_head getName]]} {
-  set location [lmap value [$register_head getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
-    -load_pins [get_pins [$register_head getName]/[[[lindex $register_loads 0] getMTerm] getName]] \
-    -location $location -buffer_name clock_balance -net_name clock_balance_net
-  utl::info FLW 980 "A BUFx16f ahead of [$register_head getName] delays the register tree"
+  set handle [open $::env(TILE_SLOW_LIB)]
+  set view [read $handle]
+  close $handle
+  set start [string first max_clock_tree_path $view]
+  if {$start < 0 || ![regexp {time_unit\s*:\s*"1(ps|ns)"} $view -> time_unit] ||
+      ![regexp {values\s*\(\s*"\s*([-0-9.eE]+)} [string range $view $start end] -> insertion]} {
+    utl::error FLW 995 "$::env(TILE_SLOW_LIB) gives no clock tree path for the tile"
+  }
+  if {$time_unit eq "ns"} {
+    set insertion [expr {$insertion * 1000}]
+  }
+  set register_total 0.0
+  set register_count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {cpe_tile fakeram_256x64}} {
+      set register_total [expr {$register_total + [get_property $pin arrival_max_rise]}]
+      incr register_count
+    }
+  }
+  set tile_total 0.0
+  set tile_count 0
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "cpe_tile"} {
+      set tile_total [expr {$tile_total + [get_property [get_pins [get_full_name $cell]/clk] arrival_max_rise] + $insertion}]
+      incr tile_count
+    }
+  }
+  set mean_gap [expr {$tile_total / $tile_count - $register_total / $register_count}]
+  if {$mean_gap > -10} {
+    set location [lmap value [$register_head getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+      -load_pins [get_pins [$register_head getName]/[[[lindex $register_loads 0] getMTerm] getName]] \
+      -location $location -buffer_name clock_balance -net_name clock_balance_net
+    utl::info FLW 980 [format "Tile registers %.1f ps from the top's at SS: a BUFx16f ahead of %s delays the register tree" \
+      $mean_gap [$register_head getName]]
+  } else {
+    utl::info FLW 996 [format "Tile registers %.1f ps from the top's at SS: the register tree keeps its delay" $mean_gap]
+  }
 }
 
 # Repair

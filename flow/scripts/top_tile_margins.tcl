@@ -21,3 +21,19 @@ if {[llength $tile_clock_pins] != 16} {
 set_clock_uncertainty -setup 50 $tile_clock_pins
 set_clock_uncertainty -hold 28 $tile_clock_pins
 utl::info FLW 991 "Paths into the 16 tiles carry 20 ps of flow margin at setup and hold"
+
+# The same hold margin on the collector's capture registers, which the tiles'
+# outputs feed. On run p9b, flat timing found hold -1.7 ps at FF from tile 15's
+# output register into captured[44], where the top's sign-off read +0.057 ps
+# at worst; the margin above covered only the paths that tiles capture.
+set capture_clock_pins {}
+foreach cell [get_cells u_collector.g_capture*] {
+  if {[string match {*.captured\[*} [get_full_name $cell]] && [string match SDF* [get_property $cell ref_name]]} {
+    lappend capture_clock_pins [get_pins [get_full_name $cell]/CLK]
+  }
+}
+if {[llength $capture_clock_pins] == 0} {
+  utl::error FLW 997 "No capture registers of the collector found"
+}
+set_clock_uncertainty -hold 28 $capture_clock_pins
+utl::info FLW 998 "Paths into the collector's [llength $capture_clock_pins] capture registers carry 20 ps of flow margin at hold"
