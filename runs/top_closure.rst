@@ -415,4 +415,4 @@ The project's own checks on p9b's final layout and the sign-off's extraction:
 * ``make check-flat-timing``: func at SS passes (setup +19.3 ps, hold +14.4 ps), shift at SS passes (+68.4, +28.7 ps); func at FF fails hold by 1.7 ps (p6: -11.6 ps), from tile 15's ``u_output_stage.word[44]`` into the collector's ``captured[44]``, whose clock comes through the branch clone whose input wire gives 93.6 ps at FF. The flow's 20 ps margin covers the paths that tiles capture, not the ones that the top captures from the tiles. Shift at FF was not reached: the check stops at the first failing corner.
 * ``make check-top-final``, ``make check-xcheck-netlist``, ``make check-scan-top`` and ``make check-lef`` pass (the top LEF: 321 signal pins on three edges, 632 obstructions each with a DESIGNRULEWIDTH).
 
-What p9b leaves: the mean gap and the flat hold miss above, both from the register tree's late branch near the egress and tile 15; p9c's way (the whole late branch fed anew) met the tree and its timing (+23.8 ps, +5.7 ps after its ECO) but its ECO's reroute stalled. The second ECO round costs a whole router run (34 minutes for 78 nets).
+Commit e052d76 answers both misses in the flow (the ECO adds the BUFx16f only where its extracted SS gap is above -10 ps; the collector's capture registers carry the 20 ps flow margin at hold); no flow has run with it. What p9b leaves: the mean gap and the flat hold miss above, both from the register tree's late branch near the egress and tile 15; p9c's way (the whole late branch fed anew) met the tree and its timing (+23.8 ps, +5.7 ps after its ECO) but its ECO's reroute stalled. The second ECO round costs a whole router run (34 minutes for 78 nets).
