@@ -40,12 +40,16 @@ signoff-levels: signoff-tile signoff-top
 tile-flow:
 	$(MAKE) -j1 --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract
 
+# SIGNOFF_ARGS=--record makes a run renew runs/signoff.csv from its figures, as a
+# release run does; without it the run compares its figures with the file.
+SIGNOFF_ARGS ?=
+
 signoff-tile: tile-flow
-	signoff run signoff/cpe_tile.toml -j 4 --out $(BUILD)/signoff/cpe_tile
+	signoff run signoff/cpe_tile.toml -j 4 --out $(BUILD)/signoff/cpe_tile $(SIGNOFF_ARGS)
 
 signoff-top: tile-flow
 	$(MAKE) -j1 --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps top-abstract-views
-	signoff run signoff/cpe.toml -j 8 --out $(BUILD)/signoff/cpe
+	signoff run signoff/cpe.toml -j 8 --out $(BUILD)/signoff/cpe $(SIGNOFF_ARGS)
 
 # Hand-off views of both levels
 VIEWS := $(BUILD)/views
