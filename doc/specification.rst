@@ -271,6 +271,13 @@ The RTL has not changed since the freeze. The top's implementation changed in ru
 * ``scan_out[16]`` and ``scan_out[17]`` get port buffers when the top's chains are stitched. In ``func`` sign-off bounds every ``scan_out`` from its register's clock pin without the clock tree's latency, since nothing samples it in that mode.
 * After routing, a BUFx16f ahead of the top's register tree centres the mean clock arrival of the tile registers on the top's at SS and FF, since the tree stage balances SS alone. The SRAM clock gates take the x4 drive (run p6c).
 
+Later runs changed the top's flow again, each for a miss of the run before it ("Top closure" gives the figures):
+
+* Port registers of the ``clk`` register tree that lie more than 20 ps from the mean arrival get a BUFx24 tap from a register-tree net chosen by a wire model and a trial of four feeds (run p9b). p8's egress port registers stood up to 74 ps from the mean.
+* The global-route stage routes once, reads the constraints again on those routes, and then routes and repairs, because the port budgets count from a register picked when the constraints are read (run p9b).
+* The ECO takes its slew buffers from the timer's limit check, and a second ECO round on the first one's result is a stage of ``make signoff`` (run p9b).
+* The ECO adds the BUFx16f ahead of the register tree only when the extracted mean of the tile registers lies less than 10 ps before the top's at SS, since on p9b it took that gap from -12.4 ps (the ECO's own figure on p9b's routed database, without the buffer) to -34.0 ps (``make check-clocks-top`` on p9b's final layout), past the 30 ps bar. The collector's 1,024 capture registers carry the same 20 ps flow hold margin as the paths into the tiles, since flat timing of p9b found hold -1.7 ps at FF into one of them (commit e052d76).
+
 Power
 -----
 

@@ -292,7 +292,15 @@ log_cmd repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) \
 # changed, whose global route the database no longer holds (RSZ-0074), and
 # the hold repair builds buffers from the same routes. That round therefore
 # mends hold and slew by the plans taken from its extraction alone.
+# The repair builds its buffer trees from the estimate's Steiner trees only
+# when every wire is estimated anew. With the extraction still loaded, it took
+# them from global routes, which the routed database lacks, and stopped on
+# RSZ-0074 (p9b's routed top without the register tree's BUFx16f; the buffer's
+# insertion had hidden this). A probe on that database stopped on RSZ-0074
+# without the estimate and passed with it (21 nets over the slew limit, 5
+# buffers).
 if {$round == 1} {
+  estimate_parasitics -placement
   log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 }
 
