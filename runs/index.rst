@@ -226,3 +226,13 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 769
      - not taken
      - :doc:`top_closure`
+   * - p9d
+     - cpe, ECO of commits e052d76 and cd32ab4 on p9b's detailed route
+     - ECO round 2 stopped in its router
+     - +19.8 (round 2's extraction)
+     - 0
+     - -3.9 at FF (round 2's extraction, before its repair)
+     - 0
+     - 0 after round 1
+     - not taken
+     - :doc:`top_closure`

@@ -416,3 +416,26 @@ The project's own checks on p9b's final layout and the sign-off's extraction:
 * ``make check-top-final``, ``make check-xcheck-netlist``, ``make check-scan-top`` and ``make check-lef`` pass (the top LEF: 321 signal pins on three edges, 632 obstructions each with a DESIGNRULEWIDTH).
 
 Commit e052d76 answers both misses in the flow (the ECO adds the BUFx16f only where its extracted SS gap is above -10 ps; the collector's capture registers carry the 20 ps flow margin at hold); no flow has run with it. What p9b leaves: the mean gap and the flat hold miss above, both from the register tree's late branch near the egress and tile 15; p9c's way (the whole late branch fed anew) met the tree and its timing (+23.8 ps, +5.7 ps after its ECO) but its ECO's reroute stalled. The second ECO round costs a whole router run (34 minutes for 78 nets).
+
+Run p9d: the ECO of commits e052d76 and cd32ab4 on p9b's routed database
+------------------------------------------------------------------------
+
+p9d repeats the ECO stage on p9b's detailed route (``5_2_route.odb``) with the flow of commit e052d76, at six threads so that a run beside it kept its eight. Its figures show what the ECO does with the two changes, not a layout: the database was routed without the collector's hold margin, which the tree and global-route stages now apply.
+
+The first start stopped in ``repair_design``::
+
+   [INFO FLW-0996] Tile registers -12.4 ps from the top's at SS: the register tree keeps its delay
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place8170/Y' and net 'net8169' at grid (73815, 192945): found route to 1 pins, expected 5
+
+Without the register tree's BUFx16f the repair built its buffer trees from global routes, which a routed database lacks. A probe on the same database ran the ECO's steps up to the repair three ways: as they stood (RSZ-0074), with the BUFx16f inserted first (passed, 98 nets over the slew limit on the estimate, 42 buffers), and with every wire estimated anew just before the repair (passed, 21 nets, 5 buffers). Commit cd32ab4 estimates the wires anew before ``repair_design``.
+
+The second start went through round 1::
+
+   [INFO FLW-0972] Before repair: setup -21.3 ps at slow (TNS -21.6, 2 endpoints), hold -15.8 ps at fast (34 endpoints), slew 12 pins, capacitance 0 pins
+   [INFO RSZ-0038] Inserted 5 buffers in 21 nets.
+   [INFO RSZ-0032] Inserted 1075 hold buffers.
+   [INFO FLW-0984] 61 buffers ahead of 28 hold endpoints that the repair left
+   [INFO FLW-0974] 2192 nets to route: 2191 changed by the repair, 1 with markers, 1011 of them with wires
+   [INFO FLW-0972] After repair: setup 19.8 ps at slow (TNS 0.0, 0 endpoints), hold -23.9 ps at fast (128 endpoints), slew 0 pins, capacitance 0 pins
+
+The hold repair gave nearly every one of the collector's 1,024 capture registers a buffer for its new 20 ps margin, and the router took the 2,192 nets from 2,430 markers after its first pass to 0 in 56 minutes at six threads. The round's closing figure counts the flow margins: it sources the sign-off constraints again, but the margins set on pins stay. Round 2's own reading of the same layout, with the sign-off constraints alone, was setup +19.8 ps and hold -3.9 ps at FF on 7 endpoints, for which it planned 14 buffers. Round 2 was stopped in its router, so p9d has no final layout and no sign-off run. The closing figure of round 1 should be read without the margins; that was not changed.
