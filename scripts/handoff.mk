@@ -121,3 +121,19 @@ check-lef-bad:
 	grep -q "^LEF FAIL lef_faults: pins reaching beyond the die: 1, for example {outside_out" $(HANDOFF_WORK)/lef_bad.log
 	grep -q "^LEF FAIL lef_faults: 1 of 1 obstructions on the pin layer M4 have no DESIGNRULEWIDTH" \
 	  $(HANDOFF_WORK)/lef_bad.log
+
+# Integration notes from the build's reports, for the runs named
+# (make integration-notes TOP_RUN=r1 TILE_RUN=r1)
+.PHONY: integration-notes integration-notes-bad
+integration-notes:
+	@test -n "$(TOP_RUN)" -a -n "$(TILE_RUN)" || { echo "name the runs: TOP_RUN=... TILE_RUN=..."; exit 1; }
+	python3 scripts/integration_notes.py --top-run $(TOP_RUN) --tile-run $(TILE_RUN) --build $(BUILD)
+
+# A build with no reports must stop the script, and leave no notes behind
+integration-notes-bad:
+	rm -rf $(BUILD)/integration_bad && mkdir -p $(BUILD)/integration_bad
+	! python3 scripts/integration_notes.py --top-run bad --tile-run bad --build $(BUILD)/integration_bad \
+	  --output $(BUILD)/integration_bad/integration.rst 2>$(BUILD)/integration_bad/error.txt
+	cat $(BUILD)/integration_bad/error.txt
+	grep -q "^integration_notes: no " $(BUILD)/integration_bad/error.txt
+	test ! -e $(BUILD)/integration_bad/integration.rst
