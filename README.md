@@ -14,7 +14,7 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, extract
 |---|---|---|---|
 | Core clock, tile | 959.6 ps | setup +17.6 ps, hold +4.3 ps at FF (sign-off) | t5 |
 | Core clock, top | 959.6 ps | setup +24.7 ps at SS, hold +0.057 ps at FF (sign-off); shift mode met (setup +68.4 ps) | p9b |
-| Flat timing of both netlists | met in func and shift at SS and FF | func at SS met (setup +19.3, hold +14.4 ps); shift at SS met (+68.4, +28.7 ps); func at FF: hold -1.7 ps (tile 15 into the collector's capture register); shift at FF not reached (the check stops at the first failing corner) | p9b, `make check-flat-timing` |
+| Flat timing of both netlists | met in func and shift at SS and FF | func at SS met (setup +19.3, hold +14.4 ps); shift at SS met (+68.4, +28.7 ps); func at FF: hold -1.7 ps (tile 15 into the collector's capture register); shift at FF met (hold +6.9 ps) | p9b, `make check-flat-timing` |
 | Throughput | at least 650 clusters per 1000 cycles | 799.0 (random class mix 780.6) | top bench on RTL, sign-off p6 |
 | Latency, last beat to position word | at most 114 cycles | 112 | top bench on RTL, sign-off p6 |
 | Lanes per tile | 3 to 5, nearest 22,000 placed tile cells | 5 | t3 |
@@ -53,6 +53,7 @@ The recorded figures were p6's; `runs/signoff.csv` now holds p9b's, from `signof
 | `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract` | the tile flow, stage by stage, into `build/cpe_tile/`, ending with its LEF and one Liberty view a corner |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps` | the top flow into `build/cpe/`, reading the tile's abstract, with two rounds of timing and routing ECO on the routed database (eight threads), and the bump feed points for sign-off's IR drop |
 | `make top-abstract-views`, `make views` | the top's LEF and Liberty views, and every hand-off view of both levels in `build/views/`, with the standalone constraints of each level, mode and corner (`make handoff-sdc`) |
+| `make integration-notes TOP_RUN=... TILE_RUN=...` | writes `doc/integration.rst` from `scripts/integration_notes.rst.in` and the build's sign-off reports, views and own checks |
 | `make check-lef`, `make check-handoff-sdc` | the abstracts' pins and obstruction rules, and each standalone constraint file timed against the project's own |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `cpe_tile` (beside the top's flow) and `cpe`, the project's own checks and the views |
 | `make checks`, `make checks-bad` | the project's own checks, and the same checks on planted faults, which must fail |
@@ -77,15 +78,15 @@ The tools the project needs are those of the machine image: the `signoff` comman
 
 ## Closed and open
 
-Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494, with no change since; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS, t5); the top from synthesis to GDS with its ECO stage in `make signoff`, and a whole sign-off run of p6 in which DRC, LVS, IR drop, power, crossings, clocks, routing, equivalence, gate simulation and the constraints pass; the top's tile clock distribution by hubs and legs, gate clones, port buffers on every scan_out, the keep-out halo and the tile abstract's own DESIGNRULEWIDTH (`runs/top_closure.rst`); the project's own checks on p6's final layout: scan shift through all 18 chains, the four-state reset check, the register file share (19.5%), clock insertion, means and SLVT share, and the floorplan rules pass, each seen to fail on a planted fault; the register-file report, the integration notes, and every hand-off view of both levels from `make views` on p6 and t5, with standalone constraints for each level, mode and corner (SS, TT and FF since commit b16896a) that `make check-handoff-sdc` times equal to the project's own (12 of 12 on p6 and t5, written to a scratch folder; `build/views` holds p6's SS and FF files); `runs/signoff.csv` from p6's whole run (`--record`), its top rows renewed from p9b; the top's setup, hold, slew and port skew misses of p6 to p8, closed in p9b by port register taps on the register tree, the constraints read again at global route, slew buffers taken from the timer's limit check, and a second ECO round (`runs/top_closure.rst`); on p9b's final layout `make check-top-final`, `check-scan-top`, `check-xcheck-netlist` and `check-lef` pass; CI (10 of 10 on commit e052d76 in a clean clone with an empty HOME; the commits after it change documents only).
+Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494, with no change since; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS, t5); the top from synthesis to GDS with its ECO stage in `make signoff`, and a whole sign-off run of p6 in which DRC, LVS, IR drop, power, crossings, clocks, routing, equivalence, gate simulation and the constraints pass; the top's tile clock distribution by hubs and legs, gate clones, port buffers on every scan_out, the keep-out halo and the tile abstract's own DESIGNRULEWIDTH (`runs/top_closure.rst`); the project's own checks on p6's final layout: scan shift through all 18 chains, the four-state reset check, the register file share (19.5%), clock insertion, means and SLVT share, and the floorplan rules pass, each seen to fail on a planted fault; the register-file report, the integration notes, and every hand-off view of both levels from `make views` on p6 and t5, with standalone constraints for each level, mode and corner (SS, TT and FF since commit b16896a) that `make check-handoff-sdc` times equal to the project's own (12 of 12 on p6 and t5, written to a scratch folder; `build/views` holds p6's SS and FF files); `runs/signoff.csv` from p6's whole run (`--record`), its top rows renewed from p9b; the top's setup, hold, slew and port skew misses of p6 to p8, closed in p9b by port register taps on the register tree, the constraints read again at global route, slew buffers taken from the timer's limit check, and a second ECO round (`runs/top_closure.rst`); on p9b's final layout `make check-top-final`, `check-scan-top`, `check-xcheck-netlist` and `check-lef` pass; CI (10 of 10 on commit 4df9b85 in a clean clone with an empty HOME).
 
 Open, each with its figure and cause (run p9b unless named):
-- The tile and top register clock means stand 34.0 ps apart at SS (bar 30; +4.9 ps at FF), `make check-clocks-top`. The ECO adds a BUFx16f ahead of the register tree by a rule taken from p6, which had +30.6 ps at FF; on p9b's tree it delays the top's registers too far at SS. Since commit e052d76 the ECO adds it only where its extracted SS gap is above -10 ps (computed on p9b's final layout it reads -34.0 ps, as the check does); no flow has run with it yet.
-- Flat timing: hold -1.7 ps at FF in func, from tile 15's output register into the collector's capture register, whose clock comes through a branch clone with a long input wire (93.6 ps at FF). The flow's 20 ps margin covered the paths that tiles capture, not those that the top captures from them; since commit e052d76 the collector's 1,024 capture registers carry it at hold too, not yet run in a flow. Shift at FF was not reached.
+- The tile and top register clock means stand 34.0 ps apart at SS (bar 30; +4.9 ps at FF), `make check-clocks-top`. The ECO adds a BUFx16f ahead of the register tree by a rule taken from p6, which had +30.6 ps at FF; on p9b's tree it delays the top's registers too far at SS. Since commit e052d76 the ECO adds it only where its extracted SS gap is above -10 ps. Run p9d (the ECO alone, on p9b's detailed route) read -12.4 ps there and kept the tree's delay; without the buffer the ECO's slew repair stopped on RSZ-0074 until commit cd32ab4 had it estimate every wire anew. No final layout has been made with the rule yet.
+- Flat timing: hold -1.7 ps at FF in func, from tile 15's output register into the collector's capture register, whose clock comes through a branch clone with a long input wire (93.6 ps at FF). The flow's 20 ps margin covered the paths that tiles capture, not those that the top captures from them; since commit e052d76 the collector's 1,024 capture registers carry it at hold too (in p9d's ECO the hold repair gave nearly each of them a buffer, and round 2 then read hold -3.9 ps at FF on 7 endpoints before its own repair). Shift at FF passes (hold +6.9 ps).
 - The whole sign-off run failed `record` only, against p6's recorded figures; the record is renewed from p9b, and a whole run against it has not been made. Hold at FF passes by 0.057 ps.
 - Run p9c fed the late branch of the register tree anew instead of tapping its port registers, met timing after its ECO (+23.8 ps, +5.7 ps), and stopped with 769 router markers in the ECO's reroute (clustered on M3 near x = 98 um); not traced.
 - The second ECO round runs the whole router again (34 minutes for 78 nets), which brings a clean `make signoff` to about six hours.
 - Tile clock pin spread 31.0 ps at SS against the 20 ps aim.
-- `make views` wrote every hand-off view of p9b and t5, and `make check-handoff-sdc` times all 12 standalone constraint files equal to the project's on them (for example `cpe_func.sdc`: setup +24.699 ps, `cpe_func_fast.sdc`: hold +0.057 ps); `doc/integration.rst` still gives p6's figures.
+- `make views` wrote every hand-off view of p9b and t5, and `make check-handoff-sdc` times all 12 standalone constraint files equal to the project's on them (for example `cpe_func.sdc`: setup +24.699 ps, `cpe_func_fast.sdc`: hold +0.057 ps); `doc/integration.rst` is written by `make integration-notes` from the build's sign-off reports, views and own checks, now on p9b and t5.
 - The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns), t7 (with the slew repair aimed at 80%) was stopped, and the tile flow is back at t5's. The tile's hold margin is 4.3 ps.
 - Release 1.0 needs one `make signoff` from a clean checkout (tile and top, about six hours); it has not been made.
