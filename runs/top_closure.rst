@@ -412,7 +412,7 @@ Its figures: setup +24.7 ps at SS, hold +0.057 ps at FF (+9.5 ps at TT, +15.5 ps
 The project's own checks on p9b's final layout and the sign-off's extraction:
 
 * ``make check-clocks-top`` fails its mean gap at SS: tile registers at 562.5 ps against the top's 596.5 ps, -34.0 ps against the 30 ps bar (+4.9 ps at FF). The ECO's BUFx16f ahead of the register tree, added by a rule taken from p6 (which had +30.6 ps at FF), now delays the top's registers too far at SS; without it the gap would be about -16 ps at SS and +16 ps at FF by p6's figures for that buffer (17.5 and 10.8 ps). The ECO should add it only when the extracted gap asks for it. Tile clock pins: spread 31.0 ps at SS and 35.4 ps at FF (p6: 40.2 and 41.5), against the 20 ps aim. SLVT share 0%.
-* ``make check-flat-timing``: func at SS passes (setup +19.3 ps, hold +14.4 ps), shift at SS passes (+68.4, +28.7 ps); func at FF fails hold by 1.7 ps (p6: -11.6 ps), from tile 15's ``u_output_stage.word[44]`` into the collector's ``captured[44]``, whose clock comes through the branch clone whose input wire gives 93.6 ps at FF. The flow's 20 ps margin covers the paths that tiles capture, not the ones that the top captures from the tiles. Shift at FF was not reached: the check stops at the first failing corner.
+* ``make check-flat-timing``: func at SS passes (setup +19.3 ps, hold +14.4 ps), shift at SS passes (+68.4, +28.7 ps); func at FF fails hold by 1.7 ps (p6: -11.6 ps), from tile 15's ``u_output_stage.word[44]`` into the collector's ``captured[44]``, whose clock comes through the branch clone whose input wire gives 93.6 ps at FF. The flow's 20 ps margin covers the paths that tiles capture, not the ones that the top captures from the tiles. Shift at FF passes (setup +516.1 ps, hold +6.9 ps; its log, written after the first version of this record, was read later).
 * ``make check-top-final``, ``make check-xcheck-netlist``, ``make check-scan-top`` and ``make check-lef`` pass (the top LEF: 321 signal pins on three edges, 632 obstructions each with a DESIGNRULEWIDTH).
 
 Commit e052d76 answers both misses in the flow (the ECO adds the BUFx16f only where its extracted SS gap is above -10 ps; the collector's capture registers carry the 20 ps flow margin at hold); no flow has run with it. What p9b leaves: the mean gap and the flat hold miss above, both from the register tree's late branch near the egress and tile 15; p9c's way (the whole late branch fed anew) met the tree and its timing (+23.8 ps, +5.7 ps after its ECO) but its ECO's reroute stalled. The second ECO round costs a whole router run (34 minutes for 78 nets).
