@@ -13,6 +13,13 @@ test: ci
 ci:
 	bash scripts/ci.sh
 
+# One flow stage through scripts/stage.sh: $(1) stage, $(2) input files, $(3) output
+# files, $(4) stages before it. The stage's own recipe is the target $(1)-run. The
+# key also holds the variables given on make's command line.
+STAMPS = $(BUILD)/stamps
+stage = +@STAGE_OVERRIDES='$(MAKEOVERRIDES)' bash scripts/stage.sh $(STAMPS) $(1) "$(2)" "$(3)" "$(4)" \
+  $(MAKE) --no-print-directory $(1)-run
+
 include model/model.mk
 include flow/tile.mk
 include flow/top.mk
@@ -44,11 +51,26 @@ tile-flow:
 # release run does; without it the run compares its figures with the file.
 SIGNOFF_ARGS ?=
 
+# The sign-off runs are stages too: a run that passed is kept while the sources it
+# reads (everything the configurations name) and the layouts are unchanged.
+SIGNOFF_INPUTS = $(sort $(shell find signoff designs constraints rtl tb model tests -type f -not -name '*.pyc' 2>/dev/null))
+SIGNOFF_TILE_LAYOUT = $(addprefix $(BUILD)/cpe_tile/results/,1_2_yosys.v 6_final.gds 6_final.odb)
+SIGNOFF_TOP_LAYOUT = $(addprefix $(BUILD)/cpe/,1_synth.v 6_final.gds 6_final.odb bump_sources.toml) \
+  $(addprefix $(BUILD)/cpe_tile/,cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib results/6_final.gds) \
+  $(BUILD)/signoff/cpe_tile/report.json
+.PHONY: signoff-tile-run signoff-top-run
+
 signoff-tile: tile-flow
+	$(call stage,signoff-tile,$(SIGNOFF_INPUTS) $(SIGNOFF_TILE_LAYOUT),$(BUILD)/signoff/cpe_tile/report.json,tile-final)
+
+signoff-tile-run:
 	signoff run signoff/cpe_tile.toml -j 4 --out $(BUILD)/signoff/cpe_tile $(SIGNOFF_ARGS)
 
 signoff-top: tile-flow
 	$(MAKE) -j1 --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps top-abstract-views
+	$(call stage,signoff-top,$(SIGNOFF_INPUTS) $(SIGNOFF_TOP_LAYOUT),$(BUILD)/signoff/cpe/report.json,top-final)
+
+signoff-top-run:
 	signoff run signoff/cpe.toml -j 8 --out $(BUILD)/signoff/cpe $(SIGNOFF_ARGS)
 
 # Hand-off views of both levels

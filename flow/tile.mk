@@ -19,34 +19,61 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(TILE_DONT_USE)' \
   $(TILE_ARGS)
 
+# Stages: each runs its -run target through scripts/stage.sh, which keeps it when
+# the content of its inputs and the stages before it is unchanged since it passed.
+# Every stage reads the whole tile flow, the RTL and the tile's constraints.
+TILE_STAGES := tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract
+
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-timing tile-check tile-image \
-  tile-final-timing tile-routed-image tile-eco
+  tile-final-timing tile-routed-image tile-eco $(addsuffix -run,$(TILE_STAGES))
+TILE_STAGE_INPUTS = $(sort $(wildcard rtl/*.sv flow/cpe_tile/* flow/scripts/scan_* flow/scripts/supply_* flow/scripts/tile_* \
+  constraints/cpe_tile*.sdc)) flow/tile.mk Makefile
+TILE_RESULTS = $(BUILD)/cpe_tile/results
 
 tile-synth:
+	$(call stage,tile-synth,$(TILE_STAGE_INPUTS),$(TILE_RESULTS)/1_synth.odb,)
+tile-floorplan:
+	$(call stage,tile-floorplan,$(TILE_STAGE_INPUTS),$(TILE_RESULTS)/2_floorplan.odb,tile-synth)
+tile-place:
+	$(call stage,tile-place,$(TILE_STAGE_INPUTS),$(TILE_RESULTS)/3_place.odb,tile-floorplan)
+tile-cts:
+	$(call stage,tile-cts,$(TILE_STAGE_INPUTS),$(TILE_RESULTS)/4_cts.odb,tile-place)
+tile-grt:
+	$(call stage,tile-grt,$(TILE_STAGE_INPUTS),$(TILE_RESULTS)/5_1_grt.odb,tile-cts)
+tile-route:
+	$(call stage,tile-route,$(TILE_STAGE_INPUTS),$(TILE_RESULTS)/5_2_route.odb,tile-grt)
+tile-eco:
+	$(call stage,tile-eco,$(TILE_STAGE_INPUTS),$(TILE_RESULTS)/5_route.odb,tile-route)
+tile-final:
+	$(call stage,tile-final,$(TILE_STAGE_INPUTS),$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds,tile-eco)
+tile-abstract:
+	$(call stage,tile-abstract,$(TILE_STAGE_INPUTS),$(addprefix $(BUILD)/cpe_tile/,cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib),tile-final)
+
+tile-synth-run:
 	$(TILE_FLOW) clean_synth synth
 
-tile-floorplan:
+tile-floorplan-run:
 	$(TILE_FLOW) do-floorplan
 
-tile-place:
+tile-place-run:
 	$(TILE_FLOW) do-place
 
-tile-cts:
+tile-cts-run:
 	$(TILE_FLOW) do-cts
 
-tile-grt:
+tile-grt-run:
 	$(TILE_FLOW) do-grt
 
 # Detailed route from the saved global route
-tile-route:
+tile-route-run:
 	$(TILE_FLOW) do-5_2_route
 
 # Reroutes the nets that the router left with markers, fills the rows, and writes the
 # routed stage that tile-final reads
-tile-eco:
+tile-eco-run:
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-tile-final:
+tile-final-run:
 	$(TILE_FLOW) do-finish
 	$(TILE_FLOW) do-gds
 
@@ -55,7 +82,7 @@ TILE_SPEF ?= $(TILE_BUILD)/results/6_final.spef
 TILE_VIEW_SDC ?= $(CURDIR)/constraints/cpe_tile_view.sdc
 TILE_CORNERS := slow typical fast
 
-tile-abstract:
+tile-abstract-run:
 	$(foreach corner,$(TILE_CORNERS),$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tile_abstract.tcl \
 	  CORNERS=$(corner) TILE_SPEF=$(TILE_SPEF) TILE_VIEW_SDC=$(TILE_VIEW_SDC) TILE_ABSTRACT_DIR=$(TILE_BUILD) \
 	  RUN_LOG_NAME_STEM=7_abstract_$(corner) &&) true

@@ -18,45 +18,80 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: check-top-final check-top-final-bad top-eco top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco-2 top-final \
   top-bumps top-timing top-check top-early top-image top-routed-image top-abstract-views
 
+
+# Stages: each runs its -run target through scripts/stage.sh, which keeps it when
+# the content of its inputs and the stages before it is unchanged since it passed.
+# Every stage reads the whole top flow, the RTL, the constraints and the tile's
+# views and layout. The first ECO round is known by its extraction, since the
+# second writes the same database.
+TOP_STAGES := top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps top-abstract-views
+TOP_RESULTS = $(BUILD)/cpe
+TOP_STAGE_INPUTS = $(sort $(wildcard rtl/*.sv flow/cpe/* flow/scripts/scan_* flow/scripts/supply_* flow/scripts/top_* constraints/cpe_*.sdc)) \
+  flow/top.mk Makefile $(addprefix $(BUILD)/cpe_tile/,cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib results/6_final.gds)
+.PHONY: $(addsuffix -run,$(TOP_STAGES))
+
+top-synth: top-abstract
+	$(call stage,top-synth,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/1_synth.v,)
+top-floorplan: top-synth
+	$(call stage,top-floorplan,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/2_floorplan.odb,top-synth)
+top-place: top-floorplan
+	$(call stage,top-place,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/3_place.odb,top-floorplan)
+top-cts: top-place
+	$(call stage,top-cts,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/4_cts.odb,top-place)
+top-grt: top-cts
+	$(call stage,top-grt,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,top-cts)
+top-route: top-grt
+	$(call stage,top-route,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/5_2_route.odb,top-grt)
+top-eco:
+	$(call stage,top-eco,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/5_4_eco.spef,top-route)
+top-eco-2:
+	$(call stage,top-eco-2,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/5_route.odb,top-eco)
+top-final:
+	$(call stage,top-final,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds,top-eco-2)
+top-bumps:
+	$(call stage,top-bumps,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/bump_sources.toml,top-final)
+top-abstract-views:
+	$(call stage,top-abstract-views,$(TOP_STAGE_INPUTS),$(addprefix $(TOP_RESULTS)/,cpe.lef cpe_slow.lib cpe_typical.lib cpe_fast.lib),top-final)
+
 top-abstract:
 	@test -f $(TILE_ABSTRACT)/cpe_tile.lef || { echo "no tile abstract in $(TILE_ABSTRACT)"; exit 1; }
 	@test -f $(TILE_ABSTRACT)/cpe_tile_slow.lib || { echo "no slow tile view in $(TILE_ABSTRACT)"; exit 1; }
 	@test -f $(TILE_ABSTRACT)/cpe_tile_fast.lib || { echo "no fast tile view in $(TILE_ABSTRACT)"; exit 1; }
 
-top-synth: top-abstract
+top-synth-run:
 	$(TOP_FLOW) synth
 	cp $(TOP_BUILD)/1_2_yosys.v $(TOP_BUILD)/1_synth.v
 
-top-floorplan: top-synth
+top-floorplan-run:
 	$(TOP_FLOW) floorplan
 
-top-place: top-floorplan
+top-place-run:
 	$(TOP_FLOW) place
 
-top-cts: top-place
+top-cts-run:
 	$(TOP_FLOW) cts
 
-top-grt: top-cts
+top-grt-run:
 	$(TOP_FLOW) grt
 
 # Detailed routing takes eight threads, the other stages four
-top-route: top-grt
+top-route-run:
 	$(TOP_FLOW) NUM_CORES=8 route
 
 # Timing and electrical repair on the detail-routed top, routing of the nets it
 # touched or the router left with markers, and fill. It replaces the route
 # stage's own database.
-top-eco:
+top-eco-run:
 	$(TOP_FLOW) NUM_CORES=8 TOP_SCRIPTS_DIR=$(CURDIR)/flow/scripts DETAILED_ROUTE_END_ITERATION=12 \
 	  SETUP_SLACK_MARGIN=5 TOP_ECO_SETUP_MARGIN=20 run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # A second round on the first one's result, for what the first left on its
 # final extraction
-top-eco-2:
+top-eco-2-run:
 	$(TOP_FLOW) NUM_CORES=8 TOP_SCRIPTS_DIR=$(CURDIR)/flow/scripts DETAILED_ROUTE_END_ITERATION=12 TOP_ECO_ROUND=2 \
 	  SETUP_SLACK_MARGIN=5 TOP_ECO_SETUP_MARGIN=20 run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
-top-final:
+top-final-run:
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 
@@ -67,7 +102,7 @@ top-timing:
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/top_corner_timing.tcl RUN_LOG_NAME_STEM=7_timing_$(corner)_$(mode) run &&)) true
 
 # Feed points of the chip's bumps on the final grid, for the sign-off's [power] sources
-top-bumps:
+top-bumps-run:
 	TOP_ODB=$(TOP_BUILD)/6_final.odb BUMP_SOURCES=$(TOP_BUILD)/bump_sources.toml \
 	  openroad -no_init -no_splash -exit flow/scripts/top_bumps.tcl
 
@@ -80,7 +115,7 @@ TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
 TOP_CORNERS := slow typical fast
 
 # The top's configuration has no typical corner, so its libraries are given here.
-top-abstract-views:
+top-abstract-views-run:
 	@for view in cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib; do \
 	  test -s $(TILE_ABSTRACT)/$$view || { echo "no $$view in $(TILE_ABSTRACT)"; exit 1; }; done
 	@$(foreach corner,$(TOP_CORNERS),test -s "$(or $(TOP_SPEF_$(corner)),$(TOP_SPEF))" || \
