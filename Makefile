@@ -15,9 +15,10 @@ ci:
 
 # One flow stage through scripts/stage.sh: $(1) stage, $(2) input files, $(3) output
 # files, $(4) stages before it. The stage's own recipe is the target $(1)-run. The
-# key also holds the variables given on make's command line.
+# key also holds the variables given on make's command line, but for SIGNOFF_ARGS,
+# which only decides whether a sign-off run renews runs/signoff.csv.
 STAMPS = $(BUILD)/stamps
-stage = +@STAGE_OVERRIDES='$(MAKEOVERRIDES)' bash scripts/stage.sh $(STAMPS) $(1) "$(2)" "$(3)" "$(4)" \
+stage = +@STAGE_OVERRIDES='$(filter-out SIGNOFF_ARGS=%,$(MAKEOVERRIDES))' bash scripts/stage.sh $(STAMPS) $(1) "$(2)" "$(3)" "$(4)" \
   $(MAKE) --no-print-directory $(1)-run
 
 include model/model.mk

@@ -21,13 +21,14 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Stages: each runs its -run target through scripts/stage.sh, which keeps it when
 # the content of its inputs and the stages before it is unchanged since it passed.
-# Every stage reads the whole tile flow, the RTL and the tile's constraints.
+# Every stage reads the whole tile flow (this file included), the RTL and the
+# tile's constraints; the Makefile, which only calls the stages, is left out.
 TILE_STAGES := tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-timing tile-check tile-image \
   tile-final-timing tile-routed-image tile-eco $(addsuffix -run,$(TILE_STAGES))
 TILE_STAGE_INPUTS = $(sort $(wildcard rtl/*.sv flow/cpe_tile/* flow/scripts/scan_* flow/scripts/supply_* flow/scripts/tile_* \
-  constraints/cpe_tile*.sdc)) flow/tile.mk Makefile
+  constraints/cpe_tile*.sdc)) flow/tile.mk
 TILE_RESULTS = $(BUILD)/cpe_tile/results
 
 tile-synth:

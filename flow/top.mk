@@ -27,7 +27,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_STAGES := top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps top-abstract-views
 TOP_RESULTS = $(BUILD)/cpe
 TOP_STAGE_INPUTS = $(sort $(wildcard rtl/*.sv flow/cpe/* flow/scripts/scan_* flow/scripts/supply_* flow/scripts/top_* constraints/cpe_*.sdc)) \
-  flow/top.mk Makefile $(addprefix $(BUILD)/cpe_tile/,cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib results/6_final.gds)
+  flow/top.mk $(addprefix $(BUILD)/cpe_tile/,cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib results/6_final.gds)
 .PHONY: $(addsuffix -run,$(TOP_STAGES))
 
 top-synth: top-abstract
