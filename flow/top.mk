@@ -26,8 +26,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # second writes the same database.
 TOP_STAGES := top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps top-abstract-views
 TOP_RESULTS = $(BUILD)/cpe
-TOP_STAGE_INPUTS = $(sort $(wildcard rtl/*.sv flow/cpe/* flow/scripts/scan_* flow/scripts/supply_* flow/scripts/top_* constraints/cpe_*.sdc)) \
-  flow/top.mk $(addprefix $(BUILD)/cpe_tile/,cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib results/6_final.gds)
+# Scripts that only one later stage reads count for that stage alone, so that a
+# change to the ECO keeps the stages before it.
+TOP_LATE_SCRIPTS = $(addprefix flow/scripts/,top_eco.tcl top_bumps.tcl top_abstract.tcl)
+TOP_STAGE_INPUTS = $(sort $(filter-out $(TOP_LATE_SCRIPTS),$(wildcard rtl/*.sv flow/cpe/* flow/scripts/scan_* flow/scripts/supply_* \
+  flow/scripts/top_* constraints/cpe_*.sdc))) flow/top.mk $(addprefix $(BUILD)/cpe_tile/,cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib results/6_final.gds)
 .PHONY: $(addsuffix -run,$(TOP_STAGES))
 
 top-synth: top-abstract
@@ -43,15 +46,15 @@ top-grt: top-cts
 top-route: top-grt
 	$(call stage,top-route,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/5_2_route.odb,top-grt)
 top-eco:
-	$(call stage,top-eco,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/5_4_eco.spef,top-route)
+	$(call stage,top-eco,$(TOP_STAGE_INPUTS) flow/scripts/top_eco.tcl,$(TOP_RESULTS)/5_4_eco.spef,top-route)
 top-eco-2:
-	$(call stage,top-eco-2,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/5_route.odb,top-eco)
+	$(call stage,top-eco-2,$(TOP_STAGE_INPUTS) flow/scripts/top_eco.tcl,$(TOP_RESULTS)/5_route.odb,top-eco)
 top-final:
 	$(call stage,top-final,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds,top-eco-2)
 top-bumps:
-	$(call stage,top-bumps,$(TOP_STAGE_INPUTS),$(TOP_RESULTS)/bump_sources.toml,top-final)
+	$(call stage,top-bumps,$(TOP_STAGE_INPUTS) flow/scripts/top_bumps.tcl,$(TOP_RESULTS)/bump_sources.toml,top-final)
 top-abstract-views:
-	$(call stage,top-abstract-views,$(TOP_STAGE_INPUTS),$(addprefix $(TOP_RESULTS)/,cpe.lef cpe_slow.lib cpe_typical.lib cpe_fast.lib),top-final)
+	$(call stage,top-abstract-views,$(TOP_STAGE_INPUTS) flow/scripts/top_abstract.tcl,$(addprefix $(TOP_RESULTS)/,cpe.lef cpe_slow.lib cpe_typical.lib cpe_fast.lib),top-final)
 
 top-abstract:
 	@test -f $(TILE_ABSTRACT)/cpe_tile.lef || { echo "no tile abstract in $(TILE_ABSTRACT)"; exit 1; }

@@ -214,19 +214,34 @@ foreach inst [$block getInsts] {
 # already. The FF gap stood about 32 ps above the SS gap in both runs, so the
 # buffer is added only where the extracted SS gap (tile registers less top
 # registers, the tile's slow view giving its insertion) is above -10 ps, that
-# is where FF would be over about +22 ps. A database that has it keeps it.
+# is where FF would be over about +22 ps. Run p10's tree came out the other
+# way: its ECO read -34.0 ps at SS before any buffer, which fails the bar at
+# SS. Where the SS gap is below -25 ps, the BUFx16f goes ahead of the tile
+# tree instead, and delays the tiles by the same 17.5 ps at SS and 10.8 ps at
+# FF (-34 ps then comes to about -16.5 at SS and +9 at FF). A database that
+# has either buffer keeps it, and the second round adds none.
 set clock_net [[$block findBTerm clk] getNet]
 set register_loads {}
+set tile_head ""
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "tile_clock_root"} {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  if {$name eq "tile_clock_root" || [string match tile_balance* $name]} {
+    set tile_head $iterm
+  } else {
     lappend register_loads $iterm
   }
+}
+if {$tile_head eq ""} {
+  utl::error FLW 977 "The clock port drives no tile tree (tile_clock_root or tile_balance)"
 }
 if {[llength $register_loads] != 1} {
   utl::error FLW 979 "The clock port drives [llength $register_loads] cells besides the tile tree, not one"
 }
 set register_head [[lindex $register_loads 0] getInst]
-if {![string match clock_balance* [$register_head getName]]} {
+if {![string match clock_balance* [$register_head getName]] && ![string match tile_balance* [[$tile_head getInst] getName]]} {
   set handle [open $::env(TILE_SLOW_LIB)]
   set view [read $handle]
   close $handle
@@ -262,8 +277,16 @@ if {![string match clock_balance* [$register_head getName]]} {
       -location $location -buffer_name clock_balance -net_name clock_balance_net
     utl::info FLW 980 [format "Tile registers %.1f ps from the top's at SS: a BUFx16f ahead of %s delays the register tree" \
       $mean_gap [$register_head getName]]
+  } elseif {$mean_gap < -25} {
+    set tile_root [$tile_head getInst]
+    set location [lmap value [$tile_root getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+      -load_pins [get_pins [$tile_root getName]/[[$tile_head getMTerm] getName]] \
+      -location $location -buffer_name tile_balance -net_name tile_balance_net
+    utl::info FLW 978 [format "Tile registers %.1f ps from the top's at SS: a BUFx16f ahead of %s delays the tile tree" \
+      $mean_gap [$tile_root getName]]
   } else {
-    utl::info FLW 996 [format "Tile registers %.1f ps from the top's at SS: the register tree keeps its delay" $mean_gap]
+    utl::info FLW 996 [format "Tile registers %.1f ps from the top's at SS: both trees keep their delay" $mean_gap]
   }
 }
 
