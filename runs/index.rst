@@ -236,3 +236,13 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0 after round 1
      - not taken
      - :doc:`top_closure`
+   * - p10
+     - cpe, ``make signoff`` from a clean clone (commit 2552cde, its ECO script from cd32ab4)
+     - ECO round 1 (the working session ended)
+     - +0.32 at global route; +5.7 before the ECO (extracted)
+     - 0
+     - -8.9 at FF before the ECO (extracted)
+     - 0
+     - 1 after detailed route
+     - not taken
+     - :doc:`top_closure`

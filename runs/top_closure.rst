@@ -439,3 +439,54 @@ The second start went through round 1::
    [INFO FLW-0972] After repair: setup 19.8 ps at slow (TNS 0.0, 0 endpoints), hold -23.9 ps at fast (128 endpoints), slew 0 pins, capacitance 0 pins
 
 The hold repair gave nearly every one of the collector's 1,024 capture registers a buffer for its new 20 ps margin, and the router took the 2,192 nets from 2,430 markers after its first pass to 0 in 56 minutes at six threads. The round's closing figure counts the flow margins: it sources the sign-off constraints again, but the margins set on pins stay. Round 2's own reading of the same layout, with the sign-off constraints alone, was setup +19.8 ps and hold -3.9 ps at FF on 7 endpoints, for which it planned 14 buffers. Round 2 was stopped in its router, so p9d has no final layout and no sign-off run. The closing figure of round 1 should be read without the margins; that was not changed.
+
+Run p10: ``make signoff`` from a clean clone, to the ECO
+--------------------------------------------------------
+
+p10 is the first ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of the repository (commit 2552cde, with an empty HOME, in its own build folder). Its top ECO would have stopped on RSZ-0074 as p9d's first start did, so the clone was moved to commit cd32ab4, which changes the ECO script alone, 30 minutes into the run, while its tile flow ran and before any top stage had read that script. The run could not end inside one working session: tile flow 2 h 20 min (its router shared the cores with p9d for the first hour), top flow to the ECO 2 h 30 min, and sign-off about an hour after the ECO rounds. Its tile and top stages answer for the flow of commit cd32ab4.
+
+The tile came out as t5: the router's marker counts after each pass (13,336, 3,874, 3,344, 989 and so on) and the tree stage's 1,105 hold buffers equal t5's.
+
+The top, against p9b (same placement flow, p9b's tree and global-route stages of commits 916fb38 and 0e348d0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - p9b
+     - p10
+   * - tree stage: port register taps
+     - 3, within 12.9 ps of the mean
+     - 3, within 12.9 ps of the mean
+   * - tree stage: hold buffers (two repairs)
+     - 2,767 and 476
+     - 3,879 and 476 (the collector's new hold margin)
+   * - global route: setup after repair (estimate)
+     - -5.0 ps
+     - +0.056 ps
+   * - global route: hold buffers
+     - 869
+     - 1,827
+   * - global route report: worst slack
+     - -5.01 ps
+     - +0.32 ps
+   * - detailed route: markers after the first pass, at the end; time
+     - 9,543, 1; 62 min
+     - 9,774, 1; 76 min (eight threads beside CI and a tile run)
+   * - ECO round 1, on the extraction before repair
+     - setup -21.3 ps, hold -15.8 ps (34 endpoints)
+     - setup +5.7 ps, hold -8.9 ps (11 endpoints)
+   * - ECO round 1: tile registers less top registers at SS
+     - -12.4 ps (p9d's reading)
+     - -34.0 ps
+
+The ECO's log on p10::
+
+   [INFO FLW-0972] Before repair: setup 5.7 ps at slow (TNS 0.0, 0 endpoints), hold -8.9 ps at fast (11 endpoints), slew 9 pins, capacitance 0 pins
+   [INFO FLW-0996] Tile registers -34.0 ps from the top's at SS: the register tree keeps its delay
+   [INFO RSZ-0032] Inserted 127 hold buffers.
+   [INFO FLW-0984] 22 buffers ahead of 11 hold endpoints that the repair left
+   [INFO FLW-0973] 153 cells added, 27 resized, 0 removed
+   [INFO FLW-0974] 371 nets to route: 370 changed by the repair, 1 with markers, 157 of them with wires
+
+Without any balance buffer, p10's tiles see the clock 34.0 ps before the top's registers at SS, which fails the project's 30 ps bar; at FF the gap would be near -2 ps, since it has stood about 32 ps above the SS gap in every run. The tree stage balanced the two at SS on its estimate (``Registers at 588 ps, tile registers at 593 ps``); the extraction moved them apart. Commit d706bb6 gives the ECO the other half of the rule: where the SS gap is below -25 ps, the BUFx16f goes ahead of the tile tree, and delays the tiles by about 17.5 ps at SS and 10.8 ps at FF.
