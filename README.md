@@ -4,7 +4,7 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_routed_p9b.png" width="360" alt="routed top of run p9b: sixteen tiles outlined, spine logic, SRAMs, keep-out hatched">
 
-**Status: the tile is signed off (run t5, SIGNOFF PASS). The top (run p9b) went through a whole sign-off run in which every check passed, setup (+24.7 ps), hold (+0.057 ps at FF), electrical, clocks, routing, DRC, LVS and IR drop among them, except `record`, which compares the figures with `runs/signoff.csv` and still held p6's; the file was renewed from p9b by a `--record` run of the checks that give those figures, and a whole run against it has not been made. The project's own clock check (tile and top register means, -34.0 ps at SS against 30) and flat timing (hold -1.7 ps at FF) fail on p9b. Release 1.0 has not been declared: it needs one `make signoff` from a clean checkout.** The top's figures below come from run p9b (flow of commits 916fb38 and 0e348d0, on the tile views of run t5), the others from the runs named; the run records are in `runs/`.
+**Status: the tile is signed off (run t5, SIGNOFF PASS). The top (run p9b) went through a whole sign-off run in which every check passed, setup (+24.7 ps), hold (+0.057 ps at FF), electrical, clocks, routing, DRC, LVS and IR drop among them, except `record`, which compares the figures with `runs/signoff.csv` and still held p6's; the file was renewed from p9b by a `--record` run of the checks that give those figures, and a whole run against it has not been made. The project's own clock check (tile and top register means, -34.0 ps at SS against 30) and flat timing (hold -1.7 ps at FF) fail on p9b. Release 1.0 has not been declared: no `make signoff` from a clean checkout has finished. Run p10, the first, reached the top's first ECO round in one working session (tile flow about 2 h 20 min, top to the ECO 2 h 30 min); since commit e5d53e6 every stage is keyed by the content of what it reads, so a run started again goes on from the stage it reached.** The top's figures below come from run p9b (flow of commits 916fb38 and 0e348d0, on the tile views of run t5), the others from the runs named; the run records are in `runs/`.
 
 ## Targets and measured results
 
@@ -90,4 +90,5 @@ Open, each with its figure and cause (run p9b unless named):
 - Tile clock pin spread 31.0 ps at SS against the 20 ps aim.
 - `make views` wrote every hand-off view of p9b and t5, and `make check-handoff-sdc` times all 12 standalone constraint files equal to the project's on them (for example `cpe_func.sdc`: setup +24.699 ps, `cpe_func_fast.sdc`: hold +0.057 ps); `doc/integration.rst` is written by `make integration-notes` from the build's sign-off reports, views and own checks, now on p9b and t5.
 - The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns), t7 (with the slew repair aimed at 80%) was stopped, and the tile flow is back at t5's. The tile's hold margin is 4.3 ps.
-- Release 1.0 needs one `make signoff` from a clean checkout (tile and top, about six hours); it has not been made.
+- Release 1.0 needs one `make signoff` from a clean checkout (tile and top, about seven hours with sign-off and the own checks); none has finished (p10 reached the top's first ECO round).
+- Run p10's extracted tile registers came 34.0 ps before the top's at SS with no balance buffer, past the 30 ps bar. Commit d706bb6 lets the ECO delay the tile tree by a BUFx16f where the gap is below -25 ps; no layout has been made with it yet.
