@@ -235,7 +235,7 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 if {$tile_head eq ""} {
-  utl::error FLW 977 "The clock port drives no tile tree (tile_clock_root or tile_balance)"
+  utl::error FLW 981 "The clock port drives no tile tree (tile_clock_root or tile_balance)"
 }
 if {[llength $register_loads] != 1} {
   utl::error FLW 979 "The clock port drives [llength $register_loads] cells besides the tile tree, not one"
@@ -283,7 +283,7 @@ if {![string match clock_balance* [$register_head getName]] && ![string match ti
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
       -load_pins [get_pins [$tile_root getName]/[[$tile_head getMTerm] getName]] \
       -location $location -buffer_name tile_balance -net_name tile_balance_net
-    utl::info FLW 978 [format "Tile registers %.1f ps from the top's at SS: a BUFx16f ahead of %s delays the tile tree" \
+    utl::info FLW 982 [format "Tile registers %.1f ps from the top's at SS: a BUFx16f ahead of %s delays the tile tree" \
       $mean_gap [$tile_root getName]]
   } else {
     utl::info FLW 996 [format "Tile registers %.1f ps from the top's at SS: both trees keep their delay" $mean_gap]
