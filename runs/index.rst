@@ -238,11 +238,21 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - :doc:`top_closure`
    * - p10
      - cpe, ``make signoff`` from a clean clone (commit 2552cde, its ECO script from cd32ab4)
-     - ECO round 1 (the working session ended)
+     - ECO round 1, stopped for p10b
      - +0.32 at global route; +5.7 before the ECO (extracted)
      - 0
      - -8.9 at FF before the ECO (extracted)
      - 0
      - 1 after detailed route
+     - not taken
+     - :doc:`top_closure`
+   * - p10b
+     - cpe, ECO round 1 of commit d706bb6 (tile-tree balance) on p10's detailed route
+     - ECO round 1 stopped on one router marker at the keep-out
+     - +15.0 (ECO's extraction, flow margins counted)
+     - 0
+     - -2.3 at FF (ECO's extraction, flow margins counted)
+     - 0
+     - 1 (M2 against the keep-out's obstruction)
      - not taken
      - :doc:`top_closure`

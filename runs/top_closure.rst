@@ -490,3 +490,26 @@ The ECO's log on p10::
    [INFO FLW-0974] 371 nets to route: 370 changed by the repair, 1 with markers, 157 of them with wires
 
 Without any balance buffer, p10's tiles see the clock 34.0 ps before the top's registers at SS, which fails the project's 30 ps bar; at FF the gap would be near -2 ps, since it has stood about 32 ps above the SS gap in every run. The tree stage balanced the two at SS on its estimate (``Registers at 588 ps, tile registers at 593 ps``); the extraction moved them apart. Commit d706bb6 gives the ECO the other half of the rule: where the SS gap is below -25 ps, the BUFx16f goes ahead of the tile tree, and delays the tiles by about 17.5 ps at SS and 10.8 ps at FF.
+
+Run p10b: the tile-tree balance on p10's detailed route
+-------------------------------------------------------
+
+p10 was stopped in its first ECO round's router, and p10b ran round 1 of commit d706bb6 on p10's detailed route, at six threads beside the release run's tile. The rule took the new branch::
+
+   [INFO FLW-0972] Before repair: setup 5.7 ps at slow (TNS 0.0, 0 endpoints), hold -8.9 ps at fast (11 endpoints), slew 9 pins, capacitance 0 pins
+   [INFO FLW-0978] Tile registers -34.0 ps from the top's at SS: a BUFx16f ahead of tile_clock_root delays the tile tree
+   [INFO RSZ-0032] Inserted 946 hold buffers.
+   [INFO FLW-0973] 973 cells added, 27 resized, 0 removed
+   [INFO FLW-0974] 1997 nets to route: 1996 changed by the repair, 1 with markers, 1024 of them with wires
+   [INFO FLW-0972] After repair: setup 15.0 ps at slow (TNS 0.0, 0 endpoints), hold -2.3 ps at fast (1 endpoints), slew 1 pins, capacitance 0 pins
+   [ERROR FLW-0978] 1 router markers remain after the ECO (see .../reports/5_4_eco_drc.rpt)
+
+(The balance message carried FLW 978 in d706bb6, which the marker error already used; commit bbb6d72 gives it 982.) Delaying the tiles made the hold repair add 946 buffers, against p10's 127 without the buffer: the paths from the top into the tiles lost the 10 ps or so that the tiles' clock gained at FF. The round's closing figures count the flow margins (see p9d); the layout's gap was not measured, because the round stopped.
+
+The stop is the detailed route's one marker, which the route stage left from its fifth pass to its 46th and the ECO's twelve passes kept::
+
+   violation type: Metal Spacing
+       srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:net10135
+       bbox = (198.9230, 246.8520) - (198.9360, 246.8700) on Layer M2
+
+An M2 wire of ``net10135`` runs 4 to 17 nm west of the keep-out's routing obstruction (its west edge at x = 198.94 um). The placement blockage keeps cells 1.08 um away, but nothing keeps the router's M2 tracks off the obstruction's edge, and the ECO's own retry only handles pins without access. The same marker will stop the ECO of a run on this flow; the route stage has to keep its wires off the keep-out's edge (a routing blockage with a margin, or an obstruction on the M2 and M3 tracks next to it), and that change was not made or tried.
