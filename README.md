@@ -91,4 +91,5 @@ Open, each with its figure and cause (run p9b unless named):
 - `make views` wrote every hand-off view of p9b and t5, and `make check-handoff-sdc` times all 12 standalone constraint files equal to the project's on them (for example `cpe_func.sdc`: setup +24.699 ps, `cpe_func_fast.sdc`: hold +0.057 ps); `doc/integration.rst` is written by `make integration-notes` from the build's sign-off reports, views and own checks, now on p9b and t5.
 - The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns), t7 (with the slew repair aimed at 80%) was stopped, and the tile flow is back at t5's. The tile's hold margin is 4.3 ps.
 - Release 1.0 needs one `make signoff` from a clean checkout (tile and top, about seven hours with sign-off and the own checks); none has finished (p10 reached the top's first ECO round).
-- Run p10's extracted tile registers came 34.0 ps before the top's at SS with no balance buffer, past the 30 ps bar. Commit d706bb6 lets the ECO delay the tile tree by a BUFx16f where the gap is below -25 ps; no layout has been made with it yet.
+- Run p10's extracted tile registers came 34.0 ps before the top's at SS with no balance buffer, past the 30 ps bar. Commit d706bb6 lets the ECO delay the tile tree by a BUFx16f where the gap is below -25 ps; in p10b's ECO it took that branch, and 946 hold buffers followed (127 without it). No final layout has been made with it yet.
+- p10's detailed route left one marker from its fifth pass to its last, an M2 wire of `net10135` 4 to 17 nm from the keep-out's routing obstruction, and p10b's ECO kept it through its twelve passes and stopped (FLW-0978). Nothing keeps the router's M2 tracks off the obstruction's edge; the route stage needs that before a release run's ECO can pass. Not yet changed.
