@@ -122,12 +122,15 @@ proc pin_holes {block layer} {
   return $holes
 }
 
+# The keep-out's obstructions are those of 40 x 40 um and more; the track
+# margins beside them (top_keepout_margin.tcl) stay obstructed.
 proc keepout_holes {block layer} {
   set spacing [$layer getSpacing]
+  set dbu [$block getDbUnitsPerMicron]
   set holes {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $layer} {
+    if {[$box getTechLayer] eq $layer && [$box getDX] >= 40 * $dbu && [$box getDY] >= 40 * $dbu} {
       lappend holes [list [expr {[$box xMin] + $spacing}] [expr {[$box yMin] + $spacing}] \
         [expr {[$box xMax] - $spacing}] [expr {[$box yMax] - $spacing}]]
     }

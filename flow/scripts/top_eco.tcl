@@ -493,6 +493,22 @@ foreach name [lsort -unique $names] {
   }
 }
 
+# Nets on the keep-out's track margins
+# A layout from before the margins (run p10's and earlier) gets them here, and
+# the nets with wires on them are routed again with the rest.
+source [file join $::env(TOP_SCRIPTS_DIR) top_keepout_margin.tcl]
+set margins [keepout_margins $block]
+set on_margins 0
+if {[llength $margins] > 0} {
+  foreach net [nets_on_boxes $block $margins] {
+    if {$net ni $nets} {
+      lappend nets $net
+      incr on_margins
+    }
+  }
+  utl::info FLW 932 "[llength $margins] track margins added beside the keep-out; $on_margins more nets on them"
+}
+
 set destroyed 0
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
@@ -501,7 +517,7 @@ foreach net $nets {
   }
 }
 utl::info FLW 974 "[llength $nets] nets to route: $touched changed by the repair, $marked with markers,\
-  $destroyed of them with wires"
+  $on_margins on the keep-out's margins, $destroyed of them with wires"
 log_cmd global_route -end_incremental
 
 # Clock root rules
@@ -610,7 +626,7 @@ foreach {key label digits} {
 puts $summary ""
 puts $summary "cells added $added, resized $resized, removed $removed"
 puts $summary "nets routed again [expr {[llength $nets] + $blocked}] ($touched changed by the repair,\
-  $marked with markers, $blocked without pin access)"
+  $marked with markers, $on_margins on the keep-out's margins, $blocked without pin access)"
 puts $summary "detailed route passes $passes, markers left $markers"
 puts $summary "step times (s): $step_times"
 close $summary

@@ -22,6 +22,10 @@ foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
 }
 
+# Track margins beside the obstructions (see top_keepout_margin.tcl)
+source [file join [file dirname [info script]] top_keepout_margin.tcl]
+keepout_margins $block
+
 # No cells, within a halo of 1.08 um (20 sites, 4 rows) around the box
 # In run p5 a cell pin at the box's edge left the router one M2 wire against
 # the obstruction, closer than the spacing rule. With the halo, every pin
