@@ -390,7 +390,76 @@ foreach entry $hold_plan {
 estimate_parasitics -placement
 utl::info FLW 984 "$hold_fixes buffers ahead of $hold_pins hold endpoints that the repair left"
 
+# Where a slew buffer goes
+# Beside its driver, unless every load lies more than 80 um from the driver
+# (centres, Manhattan), as on the net into _30588_/A1 in run p10c: from a
+# driver at the west edge to a load by the keep-out, some 240 um, where a
+# BUFx12f beside the driver in each round left 329.5 and then 326.0 ps at the
+# load, since the wire's own RC sets the slew. The buffer then goes halfway
+# between the driver and the loads' centre, moved out of any macro or hard
+# placement blockage there to 1 um past its nearest edge, so that the
+# legalizer finds it a site in the channel or the spine beside it.
+proc slew_buffer_location {block driver net} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$driver getInst] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sx 0
+  set sy 0
+  set count 0
+  set near 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $x0) + abs($y - $y0) <= 80 * $dbu} {
+      set near 1
+    }
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  if {$near || $count == 0 || [llength [$net getBTerms]] > 0} {
+    return [list {*}[[$driver getInst] getLocation] 0]
+  }
+  set x [expr {($x0 + $sx / $count) / 2}]
+  set y [expr {($y0 + $sy / $count) / 2}]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend obstacles [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend obstacles [$blockage getBBox]
+    }
+  }
+  set step [expr {1 * $dbu}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $obstacles {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list [expr {int($x)}] [expr {int($y)}] 1]
+}
+
 set slew_fixes 0
+set slew_repeaters 0
 dict for {net_name driver_name} $slew_plan {
   lassign $driver_name inst_name term_name
   set inst [$block findInst $inst_name]
@@ -406,6 +475,7 @@ dict for {net_name driver_name} $slew_plan {
     utl::warn FLW 993 [format "%s keeps its slew miss: %.1f ps of setup slack at its driver" $net_name $setup]
     continue
   }
+  lassign [slew_buffer_location $block $driver $net] x y halfway
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${fix_prefix}slew_fix_$slew_fixes]
   set output [odb::dbNet_create $block ${fix_prefix}slew_fix_net_$slew_fixes]
   foreach iterm [$net getITerms] {
@@ -420,12 +490,18 @@ dict for {net_name driver_name} $slew_plan {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  if {$halfway} {
+    utl::info FLW 933 [format "%s: its BUFx12f goes halfway to its loads, at (%.1f, %.1f) um" $net_name \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    incr slew_repeaters
+  }
   incr slew_fixes
 }
 estimate_parasitics -placement
-utl::info FLW 994 "$slew_fixes BUFx12f drive the nets that broke the slew limit when extracted"
+utl::info FLW 994 "$slew_fixes BUFx12f drive the nets that broke the slew limit when extracted,\
+  $slew_repeaters of them halfway to their loads"
 step_done repair
 
 # Only new and resized cells move
