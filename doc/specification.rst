@@ -279,6 +279,7 @@ Later runs changed the top's flow again, each for a miss of the run before it ("
 * The ECO adds the BUFx16f ahead of the register tree only when the extracted mean of the tile registers lies less than 10 ps before the top's at SS, since on p9b it took that gap from -12.4 ps (the ECO's own figure on p9b's routed database, without the buffer) to -34.0 ps (``make check-clocks-top`` on p9b's final layout), past the 30 ps bar. The collector's 1,024 capture registers carry the same 20 ps flow hold margin as the paths into the tiles, since flat timing of p9b found hold -1.7 ps at FF into one of them (commit e052d76).
 * Where the extracted mean of the tile registers lies more than 25 ps before the top's at SS, the ECO puts the BUFx16f ahead of the tile tree instead (commit d706bb6): run p10's tile registers stood 34.0 ps before the top's with neither buffer.
 * On each of M1 to M5 the keep-out's obstruction has a 72 nm strip beside the two edges that run along the layer's direction, so that a via on the track next to an edge keeps its spacing to the obstructions of the layers above and below. Run p10's route left one M2 Metal Spacing marker there, the enclosure of a via on the M3 track next to the west edge, through its last 42 passes and the ECO's twelve.
+* The ECO puts a slew buffer halfway between the driver and its loads' centre, moved out of any macro or hard blockage, when every load lies more than 80 um from the driver (commit a0d2fa5): run p10c's sign-off failed one pin at 0.385 ns at the end of a 240 um net, which a buffer beside the driver had left to the wire's own RC.
 
 Power
 -----

@@ -256,3 +256,13 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 1 (M2 against the keep-out's obstruction)
      - not taken
      - :doc:`top_closure`
+   * - p10c
+     - cpe, the top's part of ``make signoff`` after detailed routing, by hand at six threads on p10's detailed route (commit cb8ddf0: keep-out track margins added by the ECO)
+     - whole sign-off: SIGNOFF FAIL on electrical (one slew pin, 0.385 ns) and record (p9b's cell area)
+     - +21.3 (sign-off)
+     - 0
+     - +0.554 at FF (sign-off)
+     - 0
+     - 0 after each ECO round; DRC passes
+     - 4,736.2 (sign-off)
+     - :doc:`top_closure`

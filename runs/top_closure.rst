@@ -513,3 +513,68 @@ The stop is the detailed route's one marker, which the route stage left from its
        bbox = (198.9230, 246.8520) - (198.9360, 246.8700) on Layer M2
 
 An M2 wire of ``net10135`` runs 4 to 17 nm west of the keep-out's routing obstruction (its west edge at x = 198.94 um). The placement blockage keeps cells 1.08 um away, but nothing keeps the router's M2 tracks off the obstruction's edge, and the ECO's own retry only handles pins without access. The same marker will stop the ECO of a run on this flow; the route stage has to keep its wires off the keep-out's edge (a routing blockage with a margin, or an obstruction on the M2 and M3 tracks next to it), and that change was not made or tried.
+
+Run p10c: the keep-out's track margins, and the back half of make signoff on p10
+--------------------------------------------------------------------------------
+
+The marker of p10 and p10b is the enclosure of a via. ``net10135`` came up the M3 track next to the keep-out's west edge, at x = 198.909 um, 27 nm from the obstruction at 198.936 um: half the M3 width (9 nm) plus the M3 spacing (18 nm), so the track is legal for the wire. It turned west onto M2 there, and the via's M2 enclosure reaches 14 nm east of the track, to 198.923 um, 13 nm from the M2 obstruction against a spacing of 18 nm. The router never moved it, since every way round the keep-out's edge takes that track.
+
+Commit cb8ddf0 gives each of M1 to M5 a 72 nm strip of obstruction beside the two keep-out edges that run along the layer's direction (west and east on the vertical M1, M3 and M5, south and north on M2 and M4), in the floorplan hook (``flow/scripts/top_keepout_margin.tcl``). A wire beside an edge then stands 72 nm further from the neighbouring layers' obstructions than their spacing, more than any via enclosure exceeds a wire's half width. The floorplan with the strips has the same supply shapes, rows and cells as p10's (compared shape by shape), and its keep-out rules pass in ``check_top_floorplan.tcl``. The ECO adds the strips to a layout that lacks them and routes the nets with wires on them again with the rest.
+
+A probe on p10's detailed route (six threads) added the ten strips, found 13 nets with wires or vias on them (``net10135`` among them), took their wires off, and ran the detailed router: 150, 28, 23, 1 and 0 markers after its five passes, 50 minutes. ``net10135`` now runs on M3 at x = 198.837 um and M5 at 198.732 um.
+
+p10c then runs what ``make signoff`` does after the top's detailed route, by hand at six threads on p10's database, with cb8ddf0's scripts: both ECO rounds, the final stage, the bump feed points, the top's views, the top's sign-off and the project's own checks. It is a preview of the release run r1, whose top routes with the strips from its floorplan.
+
+p10c's ECO rounds, in their own words (round 1, then round 2)::
+
+   [INFO FLW-0972] Before repair: setup 5.7 ps at slow (TNS 0.0, 0 endpoints), hold -8.9 ps at fast (11 endpoints), slew 9 pins, capacitance 0 pins
+   [INFO FLW-0982] Tile registers -34.0 ps from the top's at SS: a BUFx16f ahead of tile_clock_root delays the tile tree
+   [INFO RSZ-0032] Inserted 946 hold buffers.
+   [INFO FLW-0994] 3 BUFx12f drive the nets that broke the slew limit when extracted
+   [INFO FLW-0932] 10 track margins added beside the keep-out; 10 more nets on them
+   [INFO FLW-0974] 2007 nets to route: 1996 changed by the repair, 1 with markers, 10 on the keep-out's margins, 1034 of them with wires
+   [INFO FLW-0972] After repair: setup 15.7 ps at slow (TNS 0.0, 0 endpoints), hold -2.3 ps at fast (1 endpoints), slew 1 pins, capacitance 0 pins
+
+   [INFO FLW-0972] Before repair: setup 15.7 ps at slow (TNS 0.0, 0 endpoints), hold -2.3 ps at fast (1 endpoints), slew 1 pins, capacitance 0 pins
+   [INFO FLW-0994] 1 BUFx12f drive the nets that broke the slew limit when extracted
+   [INFO FLW-0974] 9 nets to route: 9 changed by the repair, 0 with markers, 0 on the keep-out's margins, 2 of them with wires
+   [INFO FLW-0972] After repair: setup 21.3 ps at slow (TNS 0.0, 0 endpoints), hold 0.6 ps at fast (0 endpoints), slew 1 pins, capacitance 0 pins
+
+Both rounds' detailed routes ended with no marker, round 1 after 55 minutes for 2,007 nets, round 2 after 50 minutes for 9 (the router works over the whole die in every round). The figures count the flow margins on pins (see p9d).
+
+The slew pin that both rounds left is ``_30588_/A1``, the end of a net from a driver at the west edge, (10.8, 199.3) um, to the spine beside the keep-out, (195.5, 254.9) um, some 240 um. Each round put a BUFx12f beside the driver, which cannot help where the wire's own RC sets the slew: 329.5 ps after round 1 and 326.0 ps after round 2 by the ECO's extraction, 0.385 ns in sign-off. Commit a0d2fa5 puts a slew buffer halfway between the driver and its loads' centre when every load is over 80 um from the driver, moved out of any macro or hard blockage to 1 um past its nearest edge. A third round on p10c's result placed it at (103.5, 227.2) um and legalized it 0.7 um away; that probe ran out of memory in its detailed route (the kernel stopped it beside the release run and p10c's DRC), so the buffer's effect on the slew has not been measured.
+
+p10c's final layout went through the top's whole sign-off run (``signoff run signoff/cpe.toml``, six threads, without ``--record``). It ended::
+
+   FAIL  electrical   7 of 13 items passed, 293 s
+           fail slew/func/SS: 1 pins over; worst _30588_/A1 0.3846 ns (at most 0.32)
+           (the same pin at TT, 0.378 ns, and FF, 0.3753 ns, in func and shift)
+   PASS  slack        36 of 36 items passed, 295 s
+   PASS  clocks       16 of 16 items passed, 647 s
+   PASS  routing      6 of 6 items passed, 966 s
+   PASS  drc          3 of 3 items passed, 4677 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail cell_area_um2: 4736.2, recorded as 4547.5 (within 91)
+   SIGNOFF FAIL cpe (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other check passed, LVS, IR drop, power, crossings, equivalence and gate simulation among them. Its figures: setup slack +21.3 ps at SS, hold +0.554 ps at FF, 149.21 mW. ``record`` compares with p9b's figures in ``runs/signoff.csv``; the ECO's 946 hold buffers and the tile-tree buffer add 189 um2 of cells, and a release run writes the file anew (``--record``). The slew pin is the net above, which commit a0d2fa5 addresses in the ECO; the release run r1 reaches its ECO with that commit.
+
+The project's own checks then ran on p10c's final layout (``make -k checks check-scan-top check-xcheck-netlist check-clocks-tile check-clocks-top check-top-final check-flat-timing check-lef``), and every one passed::
+
+   CLOCKS arrival clk tile pins: 16 pins, min 318.0, mean 326.6, max 342.0 ps, spread 24.0 ps
+   CLOCKS PASS mean_gap: tile registers 563.2 ps against the top's 581.4 ps, -18.2 ps (at most 30 ps either way)
+   CLOCKS arrival clk tile pins: 16 pins, min 227.1, mean 238.2, max 255.2 ps, spread 28.1 ps
+   CLOCKS PASS mean_gap: tile registers 390.6 ps against the top's 382.0 ps, +8.6 ps (at most 30 ps either way)
+   FLAT func slow: worst setup slack 21.3 ps, worst hold slack 17.3 ps
+   FLAT func fast: worst setup slack 193.2 ps, worst hold slack 0.6 ps
+   FLAT shift slow: worst setup slack 66.4 ps, worst hold slack 31.5 ps
+   FLAT shift fast: worst setup slack 506.3 ps, worst hold slack 0.6 ps
+   REGFILE PASS cpe_tile: 19.5% of tile cell area (limit 50%)
+   PASS chains hold every scan flop  5209 of 5209
+   LEF PASS cpe
+
+The first two are at SS, the next two at FF. The tile-tree balance of d706bb6 took the register means from -34.0 ps (p10 without a buffer, read by the ECO) to -18.2 ps at SS and +8.6 ps at FF, inside the 30 ps bar both ways, and flat hold at FF, -1.7 ps on p9b, is met by 0.6 ps. The tile clock pins spread 24.0 ps at SS, against 31.0 ps on p9b and the 20 ps aim. The hand-off views (``make views``) and the integration notes were not made from p10c.
+
+.. image:: cpe_routed_p10c.png
+   :width: 600
+   :alt: routed top of run p10c: sixteen tiles outlined, the top's signal routing, SRAMs, keep-out hatched

@@ -2,9 +2,9 @@
 
 The cluster position engine (`cpe`) turns pixel clusters from two front-end links of a track-trigger processor into hit positions. Each cluster is binned into six row and six column charge sums, and a small INT8 network chosen by the cluster's class computes a row and a column correction to its geometric center. The block is built on ASAP7 at 1.0421 GHz (959.6 ps) as sixteen copies of one hardened tile (`cpe_tile`, five multiply-accumulate lanes each) under a top level with the ingress, distributor, collector, egress, a weight store of four `fakeram_256x64` and APB3 registers.
 
-<img src="runs/cpe_routed_p9b.png" width="360" alt="routed top of run p9b: sixteen tiles outlined, spine logic, SRAMs, keep-out hatched">
+<img src="runs/cpe_routed_p10c.png" width="360" alt="routed top of run p10c: sixteen tiles outlined, spine logic, SRAMs, keep-out hatched">
 
-**Status: the tile is signed off (run t5, SIGNOFF PASS). The top (run p9b) went through a whole sign-off run in which every check passed, setup (+24.7 ps), hold (+0.057 ps at FF), electrical, clocks, routing, DRC, LVS and IR drop among them, except `record`, which compares the figures with `runs/signoff.csv` and still held p6's; the file was renewed from p9b by a `--record` run of the checks that give those figures, and a whole run against it has not been made. The project's own clock check (tile and top register means, -34.0 ps at SS against 30) and flat timing (hold -1.7 ps at FF) fail on p9b. Release 1.0 has not been declared: no `make signoff` from a clean checkout has finished. Run p10, the first, reached the top's first ECO round in one working session (tile flow about 2 h 20 min, top to the ECO 2 h 30 min); since commit e5d53e6 every stage is keyed by the content of what it reads, so a run started again goes on from the stage it reached.** The top's figures below come from run p9b (flow of commits 916fb38 and 0e348d0, on the tile views of run t5), the others from the runs named; the run records are in `runs/`.
+**Status: the tile is signed off (run t5, SIGNOFF PASS; the release run r1 rebuilt it from a clean clone to the same layout and its sign-off passed again). Release 1.0 has not been declared: r1, the first `make signoff SIGNOFF_ARGS=--record` from a clean checkout that goes on across working sessions (its stages are keyed by content), had passed its top's detailed route with no marker and was in its first ECO round when these figures were written. Run p10c took the top's part of `make signoff` after detailed routing by hand on run p10's route, with the keep-out track margins of commit cb8ddf0: its whole top sign-off passed every check but `electrical` (one slew pin, 0.385 ns against 0.32, fixed in the ECO by commit a0d2fa5, not yet seen in a layout) and `record` (which compares with p9b's figures and is renewed by a release run), and the project's clock check and flat timing pass on it in every mode and corner.** The top's figures below come from run p10c (flow of commit cb8ddf0 on p10's detailed route, tile views of run t5) unless another run is named; the run records are in `runs/`.
 
 ## Targets and measured results
 
@@ -13,8 +13,8 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, extract
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 959.6 ps | setup +17.6 ps, hold +4.3 ps at FF (sign-off) | t5 |
-| Core clock, top | 959.6 ps | setup +24.7 ps at SS, hold +0.057 ps at FF (sign-off); shift mode met (setup +68.4 ps) | p9b |
-| Flat timing of both netlists | met in func and shift at SS and FF | func at SS met (setup +19.3, hold +14.4 ps); shift at SS met (+68.4, +28.7 ps); func at FF: hold -1.7 ps (tile 15 into the collector's capture register); shift at FF met (hold +6.9 ps) | p9b, `make check-flat-timing` |
+| Core clock, top | 959.6 ps | setup +21.3 ps at SS, hold +0.554 ps at FF (sign-off, func and shift) | p10c |
+| Flat timing of both netlists | met in func and shift at SS and FF | met: func at SS setup +21.3, hold +17.3 ps; func at FF hold +0.6 ps; shift at SS setup +66.4, hold +31.5 ps; shift at FF hold +0.6 ps (p9b: func hold -1.7 ps at FF) | p10c, `make check-flat-timing` |
 | Throughput | at least 650 clusters per 1000 cycles | 799.0 (random class mix 780.6) | top bench on RTL, sign-off p6 |
 | Latency, last beat to position word | at most 114 cycles | 112 | top bench on RTL, sign-off p6 |
 | Lanes per tile | 3 to 5, nearest 22,000 placed tile cells | 5 | t3 |
@@ -24,26 +24,27 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, extract
 | SLVT share of cells | at most 28% | tile 9.8%, top 0% | t5, p6 |
 | Tile outline | near-square, 52% starting utilization | 84.51 x 84.51 um | t3 |
 | Top outline | aspect at most 1.3, channels at most 12 um | 438.048 x 386.91 um, aspect 1.132, channels 11.83 and 11.97 um, die 169,485 um2 | p6, `make check-top-final` |
-| Keep-out | 30 x 30 um plus 5 um halo, no cells, no M1 to M5 | no cells, rows or M1 to M5 shapes, cells held 1.08 um off; M6 and M7 cross it | p6, `make check-top-final` |
-| Tile clock pins | same depth, spread at most 20 ps (aim) | four buffers each; spread 31.0 ps at SS, 35.4 ps at FF | p9b, `make check-clocks-top` |
-| Tile and top register clock means | within 30 ps | -34.0 ps at SS (fails), +4.9 ps at FF | p9b, `make check-clocks-top` |
+| Keep-out | 30 x 30 um plus 5 um halo, no cells, no M1 to M5 | no cells, rows or M1 to M5 shapes, cells held 1.08 um off, 72 nm track margins beside it on M1 to M5; M6 and M7 cross it | p10c, `make check-top-final` |
+| Tile clock pins | same depth, spread at most 20 ps (aim) | four buffers each; spread 24.0 ps at SS, 28.1 ps at FF (aim missed) | p10c, `make check-clocks-top` |
+| Tile and top register clock means | within 30 ps | -18.2 ps at SS, +8.6 ps at FF (p9b: -34.0 ps at SS) | p10c, `make check-clocks-top` |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | t5, p6 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.3% | t5, p6 |
-| Static IR drop | 0.4% in the tile, 1.6% at the top | tile 0.237%; top 1.52% at the chip's bump sites | t5, p9b |
-| Power, sustained workload at TT | none | 149.2 mW, 130.9 mW of it in the tiles and SRAMs | p9b |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF FAIL on `record` only (below) | t5, p9b |
+| Static IR drop | 0.4% in the tile, 1.6% at the top | tile 0.237%; top 1.50% at the chip's bump sites | t5, p10c |
+| Power, sustained workload at TT | none | 149.2 mW | p10c |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (t5, and again in r1); top SIGNOFF FAIL on `electrical` (one pin) and `record` (below) | t5, r1, p10c |
 
-The top's whole sign-off run on p9b ended:
+The top's whole sign-off run on p10c ended:
 
 ```
-FAIL  record       15 of 18 items passed, 0 s
-        fail cell_area_um2: 4547.5, recorded as 4344.4 (within 86.9)
-        fail excepted_endpoints: 2096, recorded as 2094 (within 0.02)
-        fail setup_slack_ns: 0.024699, recorded as -0.006084 (within 0.0192)
-SIGNOFF FAIL cpe (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+FAIL  electrical   7 of 13 items passed, 293 s
+        fail slew/func/SS: 1 pins over; worst _30588_/A1 0.3846 ns (at most 0.32)
+        (the same pin at TT and FF, in func and shift)
+FAIL  record       17 of 18 items passed, 0 s
+        fail cell_area_um2: 4736.2, recorded as 4547.5 (within 91)
+SIGNOFF FAIL cpe (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 ```
 
-The recorded figures were p6's; `runs/signoff.csv` now holds p9b's, from `signoff run --only size,placement,exceptions,slack,power,routing --record`. The locked limits give 24,000 cells for the top and 44,000 for the tile, twice the requirements' estimates of 12,000 and 22,000; the top's count is near twice its estimate because each tile has two dispatch registers and one capture register of 64 bits at the top, all scan flops.
+`record` compares with p9b's figures in `runs/signoff.csv`; a release run writes them anew (`--record`). `lock` was not applicable there, since the clone has no locked originals beside it to compare with ("nothing was compared"). The locked limits give 24,000 cells for the top and 44,000 for the tile, twice the requirements' estimates of 12,000 and 22,000; the top's count is near twice its estimate because each tile has two dispatch registers and one capture register of 64 bits at the top, all scan flops.
 
 ## Using the repository
 
@@ -81,15 +82,14 @@ The tools the project needs are those of the machine image: the `signoff` comman
 
 Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494, with no change since; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS, t5); the top from synthesis to GDS with its ECO stage in `make signoff`, and a whole sign-off run of p6 in which DRC, LVS, IR drop, power, crossings, clocks, routing, equivalence, gate simulation and the constraints pass; the top's tile clock distribution by hubs and legs, gate clones, port buffers on every scan_out, the keep-out halo and the tile abstract's own DESIGNRULEWIDTH (`runs/top_closure.rst`); the project's own checks on p6's final layout: scan shift through all 18 chains, the four-state reset check, the register file share (19.5%), clock insertion, means and SLVT share, and the floorplan rules pass, each seen to fail on a planted fault; the register-file report, the integration notes, and every hand-off view of both levels from `make views` on p6 and t5, with standalone constraints for each level, mode and corner (SS, TT and FF since commit b16896a) that `make check-handoff-sdc` times equal to the project's own (12 of 12 on p6 and t5, written to a scratch folder; `build/views` holds p6's SS and FF files); `runs/signoff.csv` from p6's whole run (`--record`), its top rows renewed from p9b; the top's setup, hold, slew and port skew misses of p6 to p8, closed in p9b by port register taps on the register tree, the constraints read again at global route, slew buffers taken from the timer's limit check, and a second ECO round (`runs/top_closure.rst`); on p9b's final layout `make check-top-final`, `check-scan-top`, `check-xcheck-netlist` and `check-lef` pass; CI (10 of 10 on commit 4df9b85 in a clean clone with an empty HOME).
 
-Open, each with its figure and cause (run p9b unless named):
-- The tile and top register clock means stand 34.0 ps apart at SS (bar 30; +4.9 ps at FF), `make check-clocks-top`. The ECO adds a BUFx16f ahead of the register tree by a rule taken from p6, which had +30.6 ps at FF; on p9b's tree it delays the top's registers too far at SS. Since commit e052d76 the ECO adds it only where its extracted SS gap is above -10 ps. Run p9d (the ECO alone, on p9b's detailed route) read -12.4 ps there and kept the tree's delay; without the buffer the ECO's slew repair stopped on RSZ-0074 until commit cd32ab4 had it estimate every wire anew. No final layout has been made with the rule yet.
-- Flat timing: hold -1.7 ps at FF in func, from tile 15's output register into the collector's capture register, whose clock comes through a branch clone with a long input wire (93.6 ps at FF). The flow's 20 ps margin covered the paths that tiles capture, not those that the top captures from them; since commit e052d76 the collector's 1,024 capture registers carry it at hold too (in p9d's ECO the hold repair gave nearly each of them a buffer, and round 2 then read hold -3.9 ps at FF on 7 endpoints before its own repair). Shift at FF passes (hold +6.9 ps).
-- The whole sign-off run failed `record` only, against p6's recorded figures; the record is renewed from p9b, and a whole run against it has not been made. Hold at FF passes by 0.057 ps.
+Closed since p9b, each shown on run p10c's final layout (the flow's scripts on p10's detailed route, taken through the rest of `make signoff` by hand): the tile and top register clock means (-18.2 ps at SS, +8.6 ps at FF, where p9b read -34.0 at SS), by the ECO's BUFx16f ahead of the tile tree where the extracted SS gap lies below -25 ps (commit d706bb6); flat timing in func and shift at SS and FF (func hold at FF +0.6 ps, p9b -1.7), by the collector's 20 ps hold margin (commit e052d76); the keep-out's router marker (p10: one M2 Metal Spacing marker that 46 route passes and 12 ECO passes kept), by 72 nm track margins beside the obstruction on M1 to M5 (commit cb8ddf0): both ECO rounds of p10c and r1's detailed route ended with no marker, and the floorplan rules pass. Every own check passed on p10c: scan shift through all 18 chains, the four-state checks, the register file share, clocks and SLVT share, the floorplan rules, flat timing and the abstracts' pins.
+
+Open, each with its figure and cause:
+- Release 1.0: the release run r1 (`make signoff SIGNOFF_ARGS=--record` in a clean clone; tile stages at commit d3d53db to bbb6d72, whose tile inputs are the same, top stages at cb8ddf0, its ECO at a0d2fa5) had its tile signed off and its top through detailed route (0 markers) and into the first ECO round (before repair: setup +14.3 ps, hold -27.2 ps on 67 endpoints by the ECO's figures, flow margins counted; tile registers -32.3 ps from the top's, so the BUFx16f went ahead of the tile tree). It goes on from there in the next working session; nothing of it is recorded yet.
+- One slew pin in p10c's sign-off: `_30588_/A1`, 0.385 ns at SS (0.378 at TT, 0.375 at FF) against 0.32, at the end of a 240 um net from the west edge to the keep-out, which both ECO rounds buffered beside the driver. Commit a0d2fa5 puts such a buffer halfway to the loads; r1's first ECO round placed three that way. Not yet seen in a finished layout.
+- Each ECO round runs the whole router again: p10c's rounds took 55 minutes for 2,007 nets and 50 minutes for 9. A clean `make signoff` takes about seven and a half hours with sign-off and the own checks, more than one working session.
+- Tile clock pin spread 24.0 ps at SS and 28.1 ps at FF against the 20 ps aim (p10c; p9b 31.0 ps).
 - Run p9c fed the late branch of the register tree anew instead of tapping its port registers, met timing after its ECO (+23.8 ps, +5.7 ps), and stopped with 769 router markers in the ECO's reroute (clustered on M3 near x = 98 um); not traced.
-- The second ECO round runs the whole router again (34 minutes for 78 nets), which brings a clean `make signoff` to about six hours.
-- Tile clock pin spread 31.0 ps at SS against the 20 ps aim.
-- `make views` wrote every hand-off view of p9b and t5, and `make check-handoff-sdc` times all 12 standalone constraint files equal to the project's on them (for example `cpe_func.sdc`: setup +24.699 ps, `cpe_func_fast.sdc`: hold +0.057 ps); `doc/integration.rst` is written by `make integration-notes` from the build's sign-off reports, views and own checks, now on p9b and t5.
+- `make views` wrote every hand-off view of p9b and t5, and `make check-handoff-sdc` times all 12 standalone constraint files equal to the project's on them (for example `cpe_func.sdc`: setup +24.699 ps, `cpe_func_fast.sdc`: hold +0.057 ps); `doc/integration.rst` is written by `make integration-notes` from the build's sign-off reports, views and own checks, and still gives p9b's and t5's figures. Neither has been run on p10c.
 - The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns), t7 (with the slew repair aimed at 80%) was stopped, and the tile flow is back at t5's. The tile's hold margin is 4.3 ps.
-- Release 1.0 needs one `make signoff` from a clean checkout (tile and top, about seven hours with sign-off and the own checks); none has finished (p10 reached the top's first ECO round).
-- Run p10's extracted tile registers came 34.0 ps before the top's at SS with no balance buffer, past the 30 ps bar. Commit d706bb6 lets the ECO delay the tile tree by a BUFx16f where the gap is below -25 ps; in p10b's ECO it took that branch, and 946 hold buffers followed (127 without it). No final layout has been made with it yet.
-- p10's detailed route left one marker from its fifth pass to its last, an M2 wire of `net10135` 4 to 17 nm from the keep-out's routing obstruction, and p10b's ECO kept it through its twelve passes and stopped (FLW-0978). Nothing keeps the router's M2 tracks off the obstruction's edge; the route stage needs that before a release run's ECO can pass. Not yet changed.
+- The ECO's hold margin on the collector is tight: flat hold at FF is +0.6 ps in func and shift on p10c, and sign-off hold +0.554 ps.
