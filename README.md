@@ -4,7 +4,7 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_routed_p10c.png" width="360" alt="routed top of run p10c: sixteen tiles outlined, spine logic, SRAMs, keep-out hatched">
 
-**Status: the tile is signed off (run t5, SIGNOFF PASS; the release run r1 rebuilt it from a clean clone to the same layout and its sign-off passed again). Release 1.0 has not been declared: r1, the first `make signoff SIGNOFF_ARGS=--record` from a clean checkout that goes on across working sessions (its stages are keyed by content), had passed its top's detailed route with no marker and was in its first ECO round when these figures were written. Run p10c took the top's part of `make signoff` after detailed routing by hand on run p10's route, with the keep-out track margins of commit cb8ddf0: its whole top sign-off passed every check but `electrical` (one slew pin, 0.385 ns against 0.32, fixed in the ECO by commit a0d2fa5, not yet seen in a layout) and `record` (which compares with p9b's figures and is renewed by a release run), and the project's clock check and flat timing pass on it in every mode and corner.** The top's figures below come from run p10c (flow of commit cb8ddf0 on p10's detailed route, tile views of run t5) unless another run is named; the run records are in `runs/`.
+**Status: the tile is signed off (run t5, SIGNOFF PASS; the release run r1 rebuilt it from a clean clone to the same layout and its sign-off passed again). Release 1.0 has not been declared: r1, the first `make signoff SIGNOFF_ARGS=--record` from a clean checkout that goes on across working sessions (its stages are keyed by content), took its top into sign-off with every check passing up to DRC, but flat timing fails on its layout (hold -15.6 ps at FF into tile 5, whose clock leg its global route took on a detour). Run p10c took the top's part of `make signoff` after detailed routing by hand on run p10's route, with the keep-out track margins of commit cb8ddf0: its whole top sign-off passed every check but `electrical` (one slew pin, 0.385 ns against 0.32, fixed in the ECO by commit a0d2fa5, not yet seen in a layout) and `record` (which compares with p9b's figures and is renewed by a release run), and the project's clock check and flat timing pass on it in every mode and corner.** The top's figures below come from run p10c (flow of commit cb8ddf0 on p10's detailed route, tile views of run t5) unless another run is named; the run records are in `runs/`.
 
 ## Targets and measured results
 
@@ -85,10 +85,10 @@ Closed: the specification, interface description and review table; the reference
 Closed since p9b, each shown on run p10c's final layout (the flow's scripts on p10's detailed route, taken through the rest of `make signoff` by hand): the tile and top register clock means (-18.2 ps at SS, +8.6 ps at FF, where p9b read -34.0 at SS), by the ECO's BUFx16f ahead of the tile tree where the extracted SS gap lies below -25 ps (commit d706bb6); flat timing in func and shift at SS and FF (func hold at FF +0.6 ps, p9b -1.7), by the collector's 20 ps hold margin (commit e052d76); the keep-out's router marker (p10: one M2 Metal Spacing marker that 46 route passes and 12 ECO passes kept), by 72 nm track margins beside the obstruction on M1 to M5 (commit cb8ddf0): both ECO rounds of p10c and r1's detailed route ended with no marker, and the floorplan rules pass. Every own check passed on p10c: scan shift through all 18 chains, the four-state checks, the register file share, clocks and SLVT share, the floorplan rules, flat timing and the abstracts' pins.
 
 Open, each with its figure and cause:
-- Release 1.0: the release run r1 (`make signoff SIGNOFF_ARGS=--record` in a clean clone; tile stages at commit d3d53db to bbb6d72, whose tile inputs are the same, top stages at cb8ddf0, its ECO at a0d2fa5) had its tile signed off and its top through detailed route (0 markers) and into the first ECO round (before repair: setup +14.3 ps, hold -27.2 ps on 67 endpoints by the ECO's figures, flow margins counted; tile registers -32.3 ps from the top's, so the BUFx16f went ahead of the tile tree). It goes on from there in the next working session; nothing of it is recorded yet.
+- Release 1.0: the release run r1 (`make signoff SIGNOFF_ARGS=--record` in a clean clone; tile stages at commit d3d53db to bbb6d72, whose tile inputs are the same, top stages at cb8ddf0, its ECO at a0d2fa5) signed off its tile again and took its top through both ECO rounds (0 markers), the final stage and into sign-off, whose checks had all passed up to DRC (setup +32.3 ps at SS, hold +3.0 ps at FF, electrical with the halfway slew buffers). The own checks, run by hand on its layout, pass but for flat timing: hold -15.6 ps at FF in func and shift, from the loader and the distributor into tile 5. r1's global route took the south-west leg of the tile clock distribution on a detour (504 um against p10c's 410), so tiles 4 and 5 see the clock at 360.6 and 374.0 ps at SS where their leg's other tiles see 307 ps (pin spread 72.3 ps). The tile clock distribution needs fixed routes, or a stage check on its routed lengths, before a release run can pass; that change redoes the top from its global route, and was not made. Nothing of r1 is declared; its record in `runs/top_closure.rst` gives its figures so far.
 - One slew pin in p10c's sign-off: `_30588_/A1`, 0.385 ns at SS (0.378 at TT, 0.375 at FF) against 0.32, at the end of a 240 um net from the west edge to the keep-out, which both ECO rounds buffered beside the driver. Commit a0d2fa5 puts such a buffer halfway to the loads; r1's first ECO round placed three that way. Not yet seen in a finished layout.
 - Each ECO round runs the whole router again: p10c's rounds took 55 minutes for 2,007 nets and 50 minutes for 9. A clean `make signoff` takes about seven and a half hours with sign-off and the own checks, more than one working session.
-- Tile clock pin spread 24.0 ps at SS and 28.1 ps at FF against the 20 ps aim (p10c; p9b 31.0 ps).
+- Tile clock pin spread 24.0 ps at SS and 28.1 ps at FF against the 20 ps aim (p10c; p9b 31.0 ps; r1 72.3 ps, above).
 - Run p9c fed the late branch of the register tree anew instead of tapping its port registers, met timing after its ECO (+23.8 ps, +5.7 ps), and stopped with 769 router markers in the ECO's reroute (clustered on M3 near x = 98 um); not traced.
 - `make views` wrote every hand-off view of p9b and t5, and `make check-handoff-sdc` times all 12 standalone constraint files equal to the project's on them (for example `cpe_func.sdc`: setup +24.699 ps, `cpe_func_fast.sdc`: hold +0.057 ps); `doc/integration.rst` is written by `make integration-notes` from the build's sign-off reports, views and own checks, and still gives p9b's and t5's figures. Neither has been run on p10c.
 - The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns), t7 (with the slew repair aimed at 80%) was stopped, and the tile flow is back at t5's. The tile's hold margin is 4.3 ps.
