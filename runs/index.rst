@@ -266,3 +266,13 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0 after each ECO round; DRC passes
      - 4,736.2 (sign-off)
      - :doc:`top_closure`
+   * - r1
+     - both levels, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone (tile at d3d53db to bbb6d72, top at cb8ddf0, ECO at a0d2fa5)
+     - SIGNOFF PASS on cpe_tile and cpe; own flat timing fails (hold -15.6 ps at FF into tile 5)
+     - +21.3 (sign-off)
+     - 0
+     - +3.0 at FF (sign-off)
+     - 0
+     - 0 after detailed route and each ECO round; DRC passes
+     - 4,715.4 (sign-off)
+     - :doc:`top_closure`

@@ -4,7 +4,7 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_routed_p10c.png" width="360" alt="routed top of run p10c: sixteen tiles outlined, spine logic, SRAMs, keep-out hatched">
 
-**Status: the tile is signed off (run t5, SIGNOFF PASS; the release run r1 rebuilt it from a clean clone to the same layout and its sign-off passed again). Release 1.0 has not been declared: r1, the first `make signoff SIGNOFF_ARGS=--record` from a clean checkout that goes on across working sessions (its stages are keyed by content), took its top into sign-off with every check passing up to DRC, but flat timing fails on its layout (hold -15.6 ps at FF into tile 5, whose clock leg its global route took on a detour). Run p10c took the top's part of `make signoff` after detailed routing by hand on run p10's route, with the keep-out track margins of commit cb8ddf0: its whole top sign-off passed every check but `electrical` (one slew pin, 0.385 ns against 0.32, fixed in the ECO by commit a0d2fa5, not yet seen in a layout) and `record` (which compares with p9b's figures and is renewed by a release run), and the project's clock check and flat timing pass on it in every mode and corner.** The top's figures below come from run p10c (flow of commit cb8ddf0 on p10's detailed route, tile views of run t5) unless another run is named; the run records are in `runs/`.
+**Status: release 1.0 has not been declared. The release run r1, one `make signoff SIGNOFF_ARGS=--record` from a clean clone (resumed across working sessions by its content-keyed stages; commit a0d2fa5 for its top's ECO), gave SIGNOFF PASS on both `cpe_tile` and `cpe`, but the project's flat timing fails on its layout: hold -15.6 ps at FF in func and shift, into tile 5, whose clock leg r1's global route took on a detour. Every other own check passes on it (run by hand beside its sign-off). Run p10c, the same flow's back half on run p10's route, met flat timing everywhere.** The top's figures below come from r1 or p10c, as each row names; the run records are in `runs/`.
 
 ## Targets and measured results
 
@@ -13,8 +13,8 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, extract
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 959.6 ps | setup +17.6 ps, hold +4.3 ps at FF (sign-off) | t5 |
-| Core clock, top | 959.6 ps | setup +21.3 ps at SS, hold +0.554 ps at FF (sign-off, func and shift) | p10c |
-| Flat timing of both netlists | met in func and shift at SS and FF | met: func at SS setup +21.3, hold +17.3 ps; func at FF hold +0.6 ps; shift at SS setup +66.4, hold +31.5 ps; shift at FF hold +0.6 ps (p9b: func hold -1.7 ps at FF) | p10c, `make check-flat-timing` |
+| Core clock, top | 959.6 ps | setup +21.3 ps at SS, hold +3.0 ps at FF (sign-off; shift setup +32.3 ps) | r1 |
+| Flat timing of both netlists | met in func and shift at SS and FF | p10c met: func at SS setup +21.3, hold +17.3 ps; func at FF hold +0.6 ps; shift at SS setup +66.4, hold +31.5 ps; shift at FF hold +0.6 ps. r1 fails: hold -15.6 ps at FF in func and shift, into tile 5 | p10c, r1, `make check-flat-timing` |
 | Throughput | at least 650 clusters per 1000 cycles | 799.0 (random class mix 780.6) | top bench on RTL, sign-off p6 |
 | Latency, last beat to position word | at most 114 cycles | 112 | top bench on RTL, sign-off p6 |
 | Lanes per tile | 3 to 5, nearest 22,000 placed tile cells | 5 | t3 |
@@ -29,22 +29,21 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, extract
 | Tile and top register clock means | within 30 ps | -18.2 ps at SS, +8.6 ps at FF (p9b: -34.0 ps at SS) | p10c, `make check-clocks-top` |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | t5, p6 |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.3% | t5, p6 |
-| Static IR drop | 0.4% in the tile, 1.6% at the top | tile 0.237%; top 1.50% at the chip's bump sites | t5, p10c |
-| Power, sustained workload at TT | none | 149.2 mW | p10c |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (t5, and again in r1); top SIGNOFF FAIL on `electrical` (one pin) and `record` (below) | t5, r1, p10c |
+| Static IR drop | 0.4% in the tile, 1.6% at the top | tile 0.237%; top 1.50% at the chip's bump sites | t5, r1 |
+| Power, sustained workload at TT | none | 149.2 mW, 130.9 mW of it in the tiles and SRAMs | r1 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS on `cpe_tile` and `cpe` in one `make signoff SIGNOFF_ARGS=--record` from a clean clone (below); p10c had failed `electrical` on one pin | r1 |
 
-The top's whole sign-off run on p10c ended:
+The release run r1's sign-off of the top ended (the tile's: `SIGNOFF PASS cpe_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record`):
 
 ```
-FAIL  electrical   7 of 13 items passed, 293 s
-        fail slew/func/SS: 1 pins over; worst _30588_/A1 0.3846 ns (at most 0.32)
-        (the same pin at TT and FF, in func and shift)
-FAIL  record       17 of 18 items passed, 0 s
-        fail cell_area_um2: 4736.2, recorded as 4547.5 (within 91)
-SIGNOFF FAIL cpe (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+PASS  electrical   13 of 13 items passed, 236 s
+PASS  slack        36 of 36 items passed, 242 s
+PASS  drc          3 of 3 items passed, 2506 s
+N/A   record       16 figures were written to runs/signoff.csv, not compared
+SIGNOFF PASS cpe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 ```
 
-`record` compares with p9b's figures in `runs/signoff.csv`; a release run writes them anew (`--record`). `lock` was not applicable there, since the clone has no locked originals beside it to compare with ("nothing was compared"). The locked limits give 24,000 cells for the top and 44,000 for the tile, twice the requirements' estimates of 12,000 and 22,000; the top's count is near twice its estimate because each tile has two dispatch registers and one capture register of 64 bits at the top, all scan flops.
+`runs/signoff.csv` holds r1's figures (`--record`). `lock` is not applicable in that clone, which has no locked originals beside it to compare with ("nothing was compared"); in the project's own checkout `signoff lock` compares them. The locked limits give 24,000 cells for the top and 44,000 for the tile, twice the requirements' estimates of 12,000 and 22,000; the top's count is near twice its estimate because each tile has two dispatch registers and one capture register of 64 bits at the top, all scan flops.
 
 ## Using the repository
 
@@ -85,7 +84,7 @@ Closed: the specification, interface description and review table; the reference
 Closed since p9b, each shown on run p10c's final layout (the flow's scripts on p10's detailed route, taken through the rest of `make signoff` by hand): the tile and top register clock means (-18.2 ps at SS, +8.6 ps at FF, where p9b read -34.0 at SS), by the ECO's BUFx16f ahead of the tile tree where the extracted SS gap lies below -25 ps (commit d706bb6); flat timing in func and shift at SS and FF (func hold at FF +0.6 ps, p9b -1.7), by the collector's 20 ps hold margin (commit e052d76); the keep-out's router marker (p10: one M2 Metal Spacing marker that 46 route passes and 12 ECO passes kept), by 72 nm track margins beside the obstruction on M1 to M5 (commit cb8ddf0): both ECO rounds of p10c and r1's detailed route ended with no marker, and the floorplan rules pass. Every own check passed on p10c: scan shift through all 18 chains, the four-state checks, the register file share, clocks and SLVT share, the floorplan rules, flat timing and the abstracts' pins.
 
 Open, each with its figure and cause:
-- Release 1.0: the release run r1 (`make signoff SIGNOFF_ARGS=--record` in a clean clone; tile stages at commit d3d53db to bbb6d72, whose tile inputs are the same, top stages at cb8ddf0, its ECO at a0d2fa5) signed off its tile again and took its top through both ECO rounds (0 markers), the final stage and into sign-off, whose checks had all passed up to DRC (setup +32.3 ps at SS, hold +3.0 ps at FF, electrical with the halfway slew buffers). The own checks, run by hand on its layout, pass but for flat timing: hold -15.6 ps at FF in func and shift, from the loader and the distributor into tile 5. r1's global route took the south-west leg of the tile clock distribution on a detour (504 um against p10c's 410), so tiles 4 and 5 see the clock at 360.6 and 374.0 ps at SS where their leg's other tiles see 307 ps (pin spread 72.3 ps). The tile clock distribution needs fixed routes, or a stage check on its routed lengths, before a release run can pass; that change redoes the top from its global route, and was not made. Nothing of r1 is declared; its record in `runs/top_closure.rst` gives its figures so far.
+- Release 1.0: the release run r1 (`make signoff SIGNOFF_ARGS=--record` in a clean clone; tile stages at commit d3d53db to bbb6d72, whose tile inputs are the same, top stages at cb8ddf0, its ECO at a0d2fa5) signed off its tile again and took its top through both ECO rounds (0 markers) to SIGNOFF PASS (setup +21.3 ps at SS, hold +3.0 ps at FF, electrical passing with the halfway slew buffers). The own checks, run by hand on its layout, pass but for flat timing: hold -15.6 ps at FF in func and shift, from the loader and the distributor into tile 5. r1's global route took the south-west leg of the tile clock distribution on a detour (504 um against p10c's 410), so tiles 4 and 5 see the clock at 360.6 and 374.0 ps at SS where their leg's other tiles see 307 ps (pin spread 72.3 ps). The tile clock distribution needs fixed routes, or a stage check on its routed lengths, before a release run can pass; that change redoes the top from its global route, and was not made. Release 1.0 is not declared on r1; its record is in `runs/top_closure.rst`.
 - One slew pin in p10c's sign-off: `_30588_/A1`, 0.385 ns at SS (0.378 at TT, 0.375 at FF) against 0.32, at the end of a 240 um net from the west edge to the keep-out, which both ECO rounds buffered beside the driver. Commit a0d2fa5 puts such a buffer halfway to the loads; r1's first ECO round placed three that way. Not yet seen in a finished layout.
 - Each ECO round runs the whole router again: p10c's rounds took 55 minutes for 2,007 nets and 50 minutes for 9. A clean `make signoff` takes about seven and a half hours with sign-off and the own checks, more than one working session.
 - Tile clock pin spread 24.0 ps at SS and 28.1 ps at FF against the 20 ps aim (p10c; p9b 31.0 ps; r1 72.3 ps, above).
