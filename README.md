@@ -84,7 +84,7 @@ Closed: the specification, interface description and review table; the reference
 Closed since p9b, each shown on run p10c's final layout (the flow's scripts on p10's detailed route, taken through the rest of `make signoff` by hand): the tile and top register clock means (-18.2 ps at SS, +8.6 ps at FF, where p9b read -34.0 at SS), by the ECO's BUFx16f ahead of the tile tree where the extracted SS gap lies below -25 ps (commit d706bb6); flat timing in func and shift at SS and FF (func hold at FF +0.6 ps, p9b -1.7), by the collector's 20 ps hold margin (commit e052d76); the keep-out's router marker (p10: one M2 Metal Spacing marker that 46 route passes and 12 ECO passes kept), by 72 nm track margins beside the obstruction on M1 to M5 (commit cb8ddf0): both ECO rounds of p10c and r1's detailed route ended with no marker, and the floorplan rules pass. The one slew pin of p10c's sign-off (`_30588_/A1`, 0.385 ns at the end of a 240 um net that both ECO rounds buffered beside its driver) is closed by a slew buffer halfway to the loads where every load is over 80 um away (commit a0d2fa5): r1's first ECO round placed three that way, and r1's sign-off passed electrical. Every own check passed on p10c: scan shift through all 18 chains, the four-state checks, the register file share, clocks and SLVT share, the floorplan rules, flat timing and the abstracts' pins.
 
 Open, each with its figure and cause:
-- Release 1.0: the release run r1 (`make signoff SIGNOFF_ARGS=--record` in a clean clone; tile stages at commit d3d53db to bbb6d72, whose tile inputs are the same, top stages at cb8ddf0, its ECO at a0d2fa5) signed off its tile again and took its top through both ECO rounds (0 markers) to SIGNOFF PASS (setup +21.3 ps at SS, hold +3.0 ps at FF, electrical passing with the halfway slew buffers). The own checks, run by hand on its layout, pass but for flat timing: hold -15.6 ps at FF in func and shift, from the loader and the distributor into tile 5. r1's global route took the south-west leg of the tile clock distribution on a detour (504 um against p10c's 410), so tiles 4 and 5 see the clock at 360.6 and 374.0 ps at SS where their leg's other tiles see 307 ps (pin spread 72.3 ps). The tile clock distribution needs fixed routes, or a stage check on its routed lengths, before a release run can pass; that change redoes the top from its global route, and was not made. Release 1.0 is not declared on r1; its record is in `runs/top_closure.rst`.
+- Release 1.0: the release run r1 (`make signoff SIGNOFF_ARGS=--record` in a clean clone; tile stages at commit d3d53db to bbb6d72, whose tile inputs are the same, top stages at cb8ddf0, its ECO at a0d2fa5) signed off its tile again and took its top through both ECO rounds (0 markers) to SIGNOFF PASS (setup +21.3 ps at SS, hold +3.0 ps at FF, electrical passing with the halfway slew buffers). The own checks, run by hand on its layout, pass but for flat timing: hold -15.6 ps at FF in func and shift, from the loader and the distributor into tile 5. r1's global route took the south-west leg of the tile clock distribution on a detour (504 um against p10c's 410), so tiles 4 and 5 see the clock at 360.6 and 374.0 ps at SS where their leg's other tiles see 307 ps (pin spread 72.3 ps). The tile clock distribution needs fixed routes, or a stage check on its routed lengths, before a release run can pass; that change redoes the top from its global route, and was not made. Its `make signoff` ended with `signoff levels: exit 0; own checks and views: exit 2`, check-flat-timing the only failure; its views were built and all 12 standalone constraint files timed as the project's. Release 1.0 is not declared on r1; its record is in `runs/top_closure.rst`.
 - Each ECO round runs the whole router again: p10c's rounds took 55 minutes for 2,007 nets and 50 minutes for 9. A clean `make signoff` takes about seven and a half hours with sign-off and the own checks, more than one working session.
 - Tile clock pin spread 24.0 ps at SS and 28.1 ps at FF against the 20 ps aim (p10c; p9b 31.0 ps; r1 72.3 ps, above).
 - Run p9c fed the late branch of the register tree anew instead of tapping its port registers, met timing after its ECO (+23.8 ps, +5.7 ps), and stopped with 769 router markers in the ECO's reroute (clustered on M3 near x = 98 um); not traced.
