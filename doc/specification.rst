@@ -280,6 +280,7 @@ Later runs changed the top's flow again, each for a miss of the run before it ("
 * Where the extracted mean of the tile registers lies more than 25 ps before the top's at SS, the ECO puts the BUFx16f ahead of the tile tree instead (commit d706bb6): run p10's tile registers stood 34.0 ps before the top's with neither buffer.
 * On each of M1 to M5 the keep-out's obstruction has a 72 nm strip beside the two edges that run along the layer's direction, so that a via on the track next to an edge keeps its spacing to the obstructions of the layers above and below. Run p10's route left one M2 Metal Spacing marker there, the enclosure of a via on the M3 track next to the west edge, through its last 42 passes and the ECO's twelve.
 * The ECO puts a slew buffer halfway between the driver and its loads' centre, moved out of any macro or hard blockage, when every load lies more than 80 um from the driver (commit a0d2fa5): run p10c's sign-off failed one pin at 0.385 ns at the end of a 240 um net, which a buffer beside the driver had left to the wire's own RC.
+* Each leg buffer of the tile tree drives a column buffer for each of its two columns, in the channel beside the tile edge that carries the columns' clock pins, and each column buffer drives the two pins of its column above and below the channel, so that the tile clock pins hang five buffers below the clock port and every wire of the tree runs straight along a channel or up and down beside a column. The global-route stage stops where a load of the tile tree lies on guides over 1.25 times its direct distance from its buffer and 10 um (``make check-tile-clock-guides`` runs the same check). Until run r1 each leg buffer drove its four pins itself, and r1's global route took its south-west leg to tiles 4 and 5 by the channel north of them (guides of 187 and 180 um against 95 and 97 um direct): they saw the clock 53 and 67 ps after the leg's other tiles at SS, and flat timing failed hold at FF into tile 5 by 15.6 ps.
 
 Power
 -----

@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
-.PHONY: check-top-final check-top-final-bad top-eco top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco-2 top-final \
+.PHONY: check-top-final check-top-final-bad check-tile-clock-guides check-tile-clock-guides-bad top-eco top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco-2 top-final \
   top-bumps top-timing top-check top-early top-image top-routed-image top-abstract-views
 
 
@@ -149,6 +149,23 @@ check-top-final-bad:
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_top_floorplan.tcl > $(BUILD)/checks/top_keepout_open.log 2>&1; \
 	  then echo "check-top-final passed a keep-out open on M3"; exit 1; \
 	  else grep "FAIL" $(BUILD)/checks/top_keepout_open.log; fi
+
+# The tile tree's route guides on the global-routed top, as the global-route
+# stage checks them, and on a copy with a detour in one net's guides, which must fail
+TILE_GUIDES_ODB ?= $(TOP_BUILD)/5_1_grt.odb
+check-tile-clock-guides:
+	@mkdir -p $(BUILD)/checks
+	TOP_ODB=$(TILE_GUIDES_ODB) REPORT=$(abspath $(BUILD))/checks/tile_clock_guides.txt \
+	  openroad -no_init -no_splash -exit scripts/check_tile_clock_guides.tcl
+
+check-tile-clock-guides-bad:
+	@mkdir -p $(BUILD)/checks
+	TOP_ODB=$(TILE_GUIDES_ODB) BAD_ODB=$(abspath $(BUILD))/checks/tile_clock_detour.odb \
+	  openroad -no_init -no_splash -exit tests/cases/tile_clock_detour.tcl
+	@if TOP_ODB=$(abspath $(BUILD))/checks/tile_clock_detour.odb REPORT=$(abspath $(BUILD))/checks/tile_clock_detour.txt \
+	  openroad -no_init -no_splash -exit scripts/check_tile_clock_guides.tcl > $(BUILD)/checks/tile_clock_detour.log 2>&1; \
+	  then echo "check-tile-clock-guides passed a detour"; exit 1; \
+	  else grep "FAIL" $(BUILD)/checks/tile_clock_detour.log; grep -q "FLW-0941" $(BUILD)/checks/tile_clock_detour.log; fi
 
 top-early: top-place
 	signoff run signoff/cpe.toml --early $(TOP_BUILD)/3_place.odb

@@ -18,7 +18,7 @@ FLAT_CORNERS ?= slow fast
 checks: check-scan-tile check-xcheck-rtl check-regfile
 
 checks-bad: check-scan-tile-bad check-scan-top-bad check-xcheck-rtl-bad check-regfile-bad check-flat-timing-bad \
-  check-clocks-top-bad check-top-final-bad
+  check-clocks-top-bad check-top-final-bad check-tile-clock-guides-bad
 
 # Scan shift through every chain
 SCAN_BUILD ?= $(CHECKS_BUILD)

@@ -80,6 +80,9 @@ export TNS_END_PERCENT = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_pre_grt.tcl
+# The stage stops where a tile tree load lies on guides far longer than its
+# direct distance from its buffer, as in run r1.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_tile_obstructions.tcl
 # Antenna repair runs after global and after detailed routing. ASAP7's LEF has
 # no antenna rules, so both rounds find nothing to mend here.

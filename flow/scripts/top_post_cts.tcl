@@ -130,11 +130,19 @@ source [file join [file dirname [info script]] top_port_taps.tcl]
 # channel between rows 0 and 1 and one in the channel between rows 2 and 3.
 # Each hub drives a west and an east leg buffer in its channel, halfway
 # between the clock pins of the two tile columns on its side, and each leg
-# buffer drives the four clock pins of those columns in the rows above and
-# below its channel. The pins sit at the tiles' mid-height, so every tile is
-# four buffers below the port, and the wire from a leg buffer to each of its
-# pins is half a column pitch across and half a row pitch up or down. No
-# buffer falls into the keep-out, and the north trunk crosses it above M5.
+# buffer drives a column buffer for each of those columns, in the channel
+# beside the edge that carries the columns' clock pins. A column buffer drives
+# the clock pins of its column in the rows above and below its channel. The
+# pins sit at the tiles' mid-height, so every tile is five buffers below the
+# port, a leg's wire runs half a column pitch along its channel either way,
+# and a column's wire runs half a row pitch straight up and down beside the
+# tiles' edge. Until run r1 each leg buffer drove its four pins itself: the
+# global router, which can reach the row above only over a tile (M6 and M7)
+# or along a column gap, took r1's south-west leg to tiles 4 and 5 by the
+# channel north of them (504 um routed against 410 um in p10), and they saw
+# the clock 53 and 67 ps after the leg's other tiles at SS, which cost flat
+# hold into tile 5 at FF. No buffer falls into the keep-out, and the north
+# trunk crosses it above M5.
 set core [$block getCoreArea]
 set core_center [expr {([$core xMin] + [$core xMax]) / 2}]
 set spine_west [$core xMin]
@@ -195,6 +203,26 @@ foreach pair {{0 1} {2 3}} {
   set upper_y [lindex [pin_center [lindex $grid $upper 0]] 1]
   lappend hub_ys [expr {($lower_y + $upper_y) / 2}]
 }
+# A column buffer stands in the channel, within the tile's width, its near
+# edge 0.5 um from the tile edge that carries the clock pin, on the row's
+# site grid.
+global column_master site_width row_x
+set column_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set column_row [lindex [$block getRows] 0]
+set site_width [[$column_row getSite] getWidth]
+set row_x [lindex [$column_row getOrigin] 0]
+proc column_buffer_x {pin} {
+  global dbu column_master site_width row_x
+  set box [[$pin getInst] getBBox]
+  set pin_x [lindex [pin_center $pin] 0]
+  set inset [expr {round(0.5 * $dbu)}]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set x [expr {[$box xMax] - $inset - [$column_master getWidth]}]
+  } else {
+    set x [expr {[$box xMin] + $inset}]
+  }
+  return [expr {$row_x + $site_width * round(($x - $row_x) / double($site_width))}]
+}
 set root [clock_buffer tile_clock_root $port_x [$core yMin] [$clock_port getNet]]
 set middle [clock_buffer tile_clock_middle $trunk_x [expr {([lindex $hub_ys 0] + [lindex $hub_ys 1]) / 2}] $root]
 foreach hub {south north} pair {{0 1} {2 3}} hub_y $hub_ys {
@@ -203,9 +231,11 @@ foreach hub {south north} pair {{0 1} {2 3}} hub_y $hub_ys {
     set xs [lmap column $columns {lindex [pin_center [lindex $grid [lindex $pair 0] $column]] 0}]
     set leg_x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
     set leg_net [clock_buffer tile_clock_${hub}_$side $leg_x $hub_y $hub_net]
-    foreach row $pair {
-      foreach column $columns {
-        [lindex $grid $row $column] connect $leg_net
+    foreach column $columns {
+      set column_x [column_buffer_x [lindex $grid [lindex $pair 0] $column]]
+      set column_net [clock_buffer tile_clock_${hub}_${side}_$column $column_x $hub_y $leg_net]
+      foreach row $pair {
+        [lindex $grid $row $column] connect $column_net
       }
     }
   }

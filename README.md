@@ -59,6 +59,7 @@ SIGNOFF PASS cpe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, fau
 | `build/stamps/` | each flow stage and sign-off run is keyed by the content of what it reads (`scripts/stage.sh`); a stage that passed is kept while its key holds, so `make signoff` started again after an interruption goes on from the first stage that had not passed. `rm -rf build/stamps` makes every stage run again |
 | `make checks`, `make checks-bad` | the project's own checks, and the same checks on planted faults, which must fail |
 | `make check-scan-top`, `check-clocks-top`, `check-top-final`, `check-flat-timing`, `check-xcheck-netlist`, `check-regfile` | scan shift through all 18 chains (Verilator), clock insertion, spread and SLVT share, the floorplan rules on the final layout, flat timing of both levels' netlists and parasitics, the four-state reset check on the final netlists, and the register file's share of the tile |
+| `make check-tile-clock-guides` | the tile clock tree's route guides on the global-routed top (`build/cpe/5_1_grt.odb`, or `TILE_GUIDES_ODB=...`): each tile tree load within 1.25 times its direct distance from its buffer and 10 um, as the global-route stage checks them |
 
 The tools the project needs are those of the machine image: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog and Python 3. `scripts/ci_tools.sh` installs the Debian packages CI uses and fails if any of the others is missing. `build/` may be a link to a cache folder; every result in it is rebuilt from committed files.
 
