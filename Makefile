@@ -34,14 +34,20 @@ include tb/cpe_tile_bench.mk
 # The tile's sign-off run (four threads) goes side by side with the top's flow,
 # which needs only the tile's layout and views; the own checks follow both.
 # Each level's stages run one after another (-j1), since they share databases.
+# The own checks, each with files of its own, run four at a time beside the
+# views, which are built before their constraints are timed (signoff-views).
 # A failed level or check does not stop the others (-k), so that one run reports every
 # miss; the target fails if anything failed.
 signoff:
 	$(MAKE) --no-print-directory -k -j2 signoff-levels; levels=$$?; \
-	$(MAKE) -k -j1 --no-print-directory checks check-scan-top check-xcheck-netlist check-clocks-tile check-clocks-top \
-	  check-top-final check-flat-timing check-lef views check-handoff-sdc; checks=$$?; \
+	$(MAKE) -k -j4 --no-print-directory checks check-scan-top check-xcheck-netlist check-clocks-tile check-clocks-top \
+	  check-top-final check-flat-timing check-lef signoff-views; checks=$$?; \
 	echo "signoff levels: exit $$levels; own checks and views: exit $$checks"; \
 	test $$levels -eq 0 && test $$checks -eq 0
+
+.PHONY: signoff-views
+signoff-views:
+	$(MAKE) -j1 --no-print-directory views check-handoff-sdc
 
 signoff-levels: signoff-tile signoff-top
 
