@@ -282,6 +282,24 @@ Later runs changed the top's flow again, each for a miss of the run before it ("
 * The ECO puts a slew buffer halfway between the driver and its loads' centre, moved out of any macro or hard blockage, when every load lies more than 80 um from the driver (commit a0d2fa5): run p10c's sign-off failed one pin at 0.385 ns at the end of a 240 um net, which a buffer beside the driver had left to the wire's own RC.
 * Each leg buffer of the tile tree drives a column buffer for each of its two columns, in the channel beside the tile edge that carries the columns' clock pins, and each column buffer drives the two pins of its column above and below the channel, so that the tile clock pins hang five buffers below the clock port and every wire of the tree runs straight along a channel or up and down beside a column. The global-route stage stops where a load of the tile tree lies on guides over 1.25 times its direct distance from its buffer and 10 um (``make check-tile-clock-guides`` runs the same check). Until run r1 each leg buffer drove its four pins itself, and r1's global route took its south-west leg to tiles 4 and 5 by the channel north of them (guides of 187 and 180 um against 95 and 97 um direct): they saw the clock 53 and 67 ps after the leg's other tiles at SS, and flat timing failed hold at FF into tile 5 by 15.6 ps.
 
+Release figures
+~~~~~~~~~~~~~~~
+
+Release 1.0 is the release run r2 ("Top closure", "Release run r2"): one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone at commit c75d367, with the RTL of the freeze. Both levels pass sign-off and every own check passes on its layouts.
+
+================================ ==================================================================
+Figure                           Release 1.0 (r2; the tile's layout is t5's)
+================================ ==================================================================
+Tile, setup and hold             +17.6 ps at SS, +4.3 ps at FF (sign-off)
+Top, setup and hold              +20.0 ps at SS, +1.04 ps at FF; shift +42.1 ps and +1.47 ps (sign-off)
+Flat timing, hold at FF          +1.5 ps in func, +5.6 ps in shift; setup +20.0 ps and +42.1 ps at SS
+Tile clock pins                  five buffers below the port, spread 23.0 ps at SS and 18.4 ps at FF
+Register clock means             tile registers -5.7 ps from the top's at SS, +10.8 ps at FF
+Top cells                        31,631 placed, 4,562.0 um2 of cell area
+IR drop                          tile 0.237%, top 1.52%
+Power, sustained workload at TT  148.9 mW, 130.9 mW of it in the tiles and SRAMs
+================================ ==================================================================
+
 Power
 -----
 

@@ -276,3 +276,13 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0 after detailed route and each ECO round; DRC passes
      - 4,715.4 (sign-off)
      - :doc:`top_closure`
+   * - r2
+     - both levels, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone at c75d367 (tile stages kept from r1 by their keys; top with the column buffers of e57eaa9)
+     - SIGNOFF PASS on cpe_tile and cpe; every own check passes (flat hold at FF +1.5 ps)
+     - +20.0 (sign-off)
+     - 0
+     - +1.04 at FF (sign-off)
+     - 0
+     - 0 after detailed route and each ECO round; DRC passes
+     - 4,562.0 (sign-off)
+     - :doc:`top_closure`

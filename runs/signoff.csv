@@ -2,19 +2,19 @@ name,figure,value
 cpe,bench_clusters_per_kcycle,799
 cpe,bench_latency_cycles,112
 cpe,bench_random_mix_clusters_per_kcycle,780.6
-cpe,cell_area_um2,4715.36
+cpe,cell_area_um2,4561.97
 cpe,core_area_um2,167708
 cpe,die_area_um2,169485
 cpe,excepted_endpoints,2096
 cpe,exceptions,26
-cpe,hold_slack_ns,0.003038
+cpe,hold_slack_ns,0.001037
 cpe,max_delays_ns,15.9596
 cpe,period_ns,0.9596
-cpe,power_mw,149.207
-cpe,setup_slack_ns,0.021285
+cpe,power_mw,148.95
+cpe,setup_slack_ns,0.020032
 cpe,synth_cells,23501
 cpe,timed_endpoints,26088
-cpe,wire_length_um,619659
+cpe,wire_length_um,623056
 cpe_tile,bench_cycles,9472
 cpe_tile,bench_tile_clusters_per_kcycle,51.02
 cpe_tile,bench_tile_latency_cycles,106
