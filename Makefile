@@ -27,6 +27,10 @@ include flow/top.mk
 include flow/gate.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include flow/eco1.mk
+include flow/eco1_synth.mk
+include eco/bench.mk
+include scripts/checks_eco1.mk
 include tb/bench.mk
 include tb/cpe_tile_bench.mk
 

@@ -99,7 +99,7 @@ Each cluster gives exactly one position word. Words leave in the order in which 
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Fields not listed read 0 and ignore writes. An access completes with ``apb_pslverr`` = 1 in the cases the table names, at an address that is not listed, and when a core reset cuts it (see "Resets"). All state behind the registers is in the core domain and is cleared by a core reset only, except the bridge itself.
+Registers are 32 bits at word addresses. Fields not listed read 0 and ignore writes. An access completes with ``apb_pslverr`` = 1 in the cases the table names, at an address that is not listed, and when a core reset cuts it (see "Resets"). All state behind the registers is in the core domain and is cleared by a core reset only, except the bridge itself. The core side carries out each access in a single core cycle: a read returns the value that the register holds in that cycle, and a write takes effect at the edge that ends it.
 
 ======= ============ ====== =========================================================================
 Offset  Name         Access Fields
@@ -120,7 +120,11 @@ Offset  Name         Access Fields
 0x084   DROP1        RO     the same for link 1
 0x088   MALFORMED0   RO     beats of link 0 discarded as malformed, 16 bits, saturating
 0x08C   MALFORMED1   RO     the same for link 1
+0x090   BYPASSED     RO     position words with ``bypassed`` = 1 that entered the egress FIFO, 16 bits,
+                            saturating (from release 1.1)
 ======= ============ ====== =========================================================================
+
+``BYPASSED`` counts at the egress FIFO's input, not at the ``pos_ready`` handshake. A word that the collector offers to the FIFO in core cycle c is in the count from cycle c+2, which begins at the first edge at which the word can leave on the position link, so a read carried out in cycle c+1 still returns the old count. With the FIFO empty, ``pos_valid`` offers the word in cycle c+1, and a read carried out in that cycle returns the old count. The count is therefore never below the number of bypassed words delivered and at most four above it, since the FIFO holds four words. Like the other counters it stops at 0xFFFF.
 
 Reads of ``WCOMMIT``, ``WFETCH`` and ``LOAD`` return 0. Writes to read-only registers have no effect and complete with ``apb_pslverr`` = 1. After a core reset every register reads 0 except ``ID``; the weight store is not cleared.
 
@@ -161,6 +165,8 @@ Two tiles hold results                               the collector takes one a c
 A tile's result word after it was taken              the tile is not taken again in the three cycles after a grant, so a
                                                      word is never sent twice
 Class of a cluster has no online tile                the cluster is discarded and counted in ``DROP``
+Read of ``BYPASSED`` in the cycle of an increment    the read returns the count before the increment. A word offered in
+                                                     cycle c is seen by reads carried out in cycle c+2 and later
 Class has online tiles, none with a free slot        the link stalls until one frees a slot
 ==================================================== =====================================================================
 

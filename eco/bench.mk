@@ -1,0 +1,1 @@
+# Release 1.1 bench on the patched copies
