@@ -286,3 +286,13 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0 after detailed route and each ECO round; DRC passes
      - 4,562.0 (sign-off)
      - :doc:`top_closure`
+   * - r3
+     - both levels, ``make signoff`` from a clean checkout of a66b590 into an empty build folder
+     - SIGNOFF PASS on cpe_tile and cpe (also with ``--release``); every own check passes; 5 h 44 min
+     - +20.0 (sign-off)
+     - 0
+     - +1.04 at FF (sign-off)
+     - 0
+     - 0 after detailed route and each ECO round; DRC passes
+     - 4,562.0 (sign-off)
+     - :doc:`top_closure`

@@ -4,7 +4,7 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_routed_r2.png" width="360" alt="routed top of release run r2: sixteen tiles outlined, spine logic, SRAMs, keep-out hatched">
 
-**Status: release 1.0, from the release run r2: one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit c75d367 (the tile's stages kept from run r1 by their content keys, the tile's sign-off and the whole top run anew) gave SIGNOFF PASS on `cpe_tile` and `cpe`, and every own check passed in the same run (`signoff levels: exit 0; own checks and views: exit 0`). The figures below come from r2 unless a row names another run; the run records are in `runs/`.**
+**Status: release 1.0, from the release run r2: one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit c75d367 (the tile's stages kept from run r1 by their content keys, the tile's sign-off and the whole top run anew) gave SIGNOFF PASS on `cpe_tile` and `cpe`, and every own check passed in the same run (`signoff levels: exit 0; own checks and views: exit 0`). The figures below come from r2 unless a row names another run; the run records are in `runs/`. Release 1.0 rebuilds from an empty build folder with equal figures: run r3, `make signoff` from a clean checkout of commit a66b590, gave SIGNOFF PASS on both levels (`cpe`: 30 passed, also with `--release`) and every own check with r2's figures.**
 
 ## Targets and measured results
 
@@ -87,7 +87,7 @@ Closed since p9b, each shown on run p10c's final layout (the flow's scripts on p
 Closed by the release run r2 (commits e57eaa9 and c75d367): the tile clock distribution's detour. r1's global route took its south-west leg to tiles 4 and 5 by the channel north of them, which cost flat hold at FF into tile 5 (-15.6 ps); a probe showed the detour appears as soon as pin access has run. Each leg buffer now drives a column buffer for each of its two columns, beside the tile edge with the clock pins, so that every tree wire runs straight along a channel or beside a column, and the global-route stage stops where a tile tree load lies on guides over 1.25 times its direct distance and 10 um (`make check-tile-clock-guides`; it fails on r1's global route and on its planted detour). In r2 every tile tree load passed that check, and the whole `make signoff` passed: both levels signed off, flat timing met in func and shift at SS and FF, and every other own check, view and standalone constraint file passed: `make views` built every hand-off view of both levels from r2's layouts and sign-off parasitics, `make check-handoff-sdc` timed all 12 standalone constraint files equal to the project's (`cpe_func.sdc`: setup 20.032 ps at SS; `cpe_func_fast.sdc`: hold 1.037 ps at FF), and `doc/integration.rst` is written by `make integration-notes TOP_RUN=r2 TILE_RUN=r2` from r2's build (the tile's layout there is r1's, kept by its stage keys, and equals t5's; its sign-off ran again in r2).
 
 Open, each with its figure and cause:
-- Each ECO round runs the whole router again: r2's rounds took 26 and 27 minutes in the router for 202 and 10 nets (p10c's 55 and 50 minutes for 2,007 and 9). r2's `make signoff` ran 3 h 30 min from the top's floorplan through both sign-offs, the own checks and the views; with the tile's flow ahead of it, a clean `make signoff` takes more than one working session.
+- Each ECO round runs the whole router again: r2's rounds took 26 and 27 minutes in the router for 202 and 10 nets (p10c's 55 and 50 minutes for 2,007 and 9). A clean `make signoff` from an empty build folder takes 5 h 44 min on the 15-core machine (r3).
 - Tile clock pin spread 23.0 ps at SS and 18.4 ps at FF against the 20 ps aim (r2; p10c 24.0 and 28.1 ps, r1 72.3 ps at SS): the south hub's tiles lie within 6.6 ps, and the north hub's outer columns (tiles 8, 11, 12, 15) see the clock about 10 ps before its inner ones; not traced further.
 - Run p9c fed the late branch of the register tree anew instead of tapping its port registers, met timing after its ECO (+23.8 ps, +5.7 ps), and stopped with 769 router markers in the ECO's reroute (clustered on M3 near x = 98 um); not traced.
 - The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns), t7 (with the slew repair aimed at 80%) was stopped, and the tile flow is back at t5's. The tile's hold margin is 4.3 ps.
