@@ -29,3 +29,41 @@ eco1-src:
 	done
 	@rm -rf $(ECO_BUILD)/src.new
 	@echo "eco1-src: $(ECO_BUILD)/rtl and $(ECO_BUILD)/tb patched by $(ECO_PATCHES)"
+
+# Layout ECO on the released database
+# The stage reads the released final layout, its flow constraints and
+# extraction, and the netlist patch, and writes 5_route.odb with fill under
+# $(ECO_BUILD); the final stage then runs the released flow's finish and GDS
+# steps on it, as the top's final stage does.
+ECO_RESULTS := $(abspath $(BUILD))/cpe_eco1
+ECO_FLOW = $(TOP_FLOW) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_RESULTS)/logs REPORTS_DIR=$(ECO_RESULTS)/reports \
+  OBJECTS_DIR=$(ECO_RESULTS)/objects
+ECO_LAYOUT_INPUTS = $(addprefix $(BUILD)/cpe/,6_final.odb 6_final.sdc 6_final.spef) $(ECO_BUILD)/patch/eco_patch.json \
+  flow/scripts/eco1_layout.tcl flow/eco1.mk $(TOP_STAGE_INPUTS)
+.PHONY: eco1-layout eco1-layout-run eco1-final eco1-final-run
+
+eco1-layout:
+	$(call stage,eco1-layout,$(ECO_LAYOUT_INPUTS),$(ECO_BUILD)/5_route.odb $(ECO_BUILD)/5_route.sdc,top-final eco1-netlist)
+
+eco1-layout-run:
+	mkdir -p $(ECO_RESULTS)/logs $(ECO_RESULTS)/reports $(ECO_RESULTS)/objects
+	cp $(BUILD)/cpe/6_final.odb $(ECO_RESULTS)/eco1_start.odb
+	cp $(BUILD)/cpe/6_final.sdc $(ECO_RESULTS)/eco1_start.sdc
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc
+	$(ECO_FLOW) NUM_CORES=6 TOP_SCRIPTS_DIR=$(CURDIR)/flow/scripts DETAILED_ROUTE_END_ITERATION=12 \
+	  ECO1_PATCH=$(ECO_RESULTS)/patch/eco_patch.json ECO1_SPEF=$(abspath $(BUILD))/cpe/6_final.spef ECO1_HOLD_MARGIN=5 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco1_layout.tcl RUN_LOG_NAME_STEM=5_eco1
+
+eco1-final:
+	$(call stage,eco1-final,$(ECO_LAYOUT_INPUTS),$(addprefix $(ECO_BUILD)/,6_final.odb 6_final.gds 6_final.v 6_final.spef),eco1-layout)
+
+eco1-final-run:
+	rm -f $(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef 6_final.gds)
+	$(ECO_FLOW) do-finish
+	$(ECO_FLOW) do-gds
+
+# Picture of the ECO's top with the new cells ringed
+.PHONY: eco1-image
+eco1-image:
+	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=$(ECO_RESULTS)/cpe_eco1_routed.png \
+	  -rd cells=$(ECO_RESULTS)/eco1_cells.boxes -r flow/scripts/eco1_image.py
