@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before the RTL was written, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, with the budgets recomputed. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows S1 to S3 come from a second pass over the plan, done by reading alone. They changed the reset scheme and the binning rule. Runs are named as the testbench names them (``+test=NAME``).
+The plan was reviewed before the RTL was written, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, with the budgets recomputed. Each row below is a fault that a case showed, with its fix and the test or run that covers it. Rows S1 to S3 come from a second pass over the plan, done by reading alone. They changed the reset scheme and the binning rule. Rows E1 to E3 come from the same kind of review of the release 1.1 plan (the ``BYPASSED`` counter as a functional ECO). Runs are named as the testbench names them (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -72,5 +72,20 @@ The plan was reviewed before the RTL was written, by working concrete cases thro
      - moderate
      - The bin of a pixel is its offset minus the cluster's minimum offset. Charges go into eight raw bins per axis as they arrive, and six are selected after the last beat.
      - reference vectors (``tests/cases/ref_vectors.txt``), ``latency_sizes``, tile ``sizes``
+   * - E1
+     - Release 1.1 plan: each new flop on the nearest leaf of the register tree. Beside the event register that is the collector word register's gated clock (open only on a grant): two bypassed words granted in cycles n and n+1, then a pause, and the second word is never counted while the counter adds one in every idle cycle.
+     - serious
+     - The 17 flops run on the free-running ``clk``. The ECO script traces each new register's clock to the port and stops unless it is ``clk`` through buffers alone, as in the patched netlist (``FLW-1019``), and the netlist patch stops on a new register clocked from a gate.
+     - ``bypass_timing``: 2, 4 and 2 bypassed words back to back, each group followed by a pause of up to 748 cycles with the count unchanged, on the patched RTL (``make eco1-bench``) and on a gate netlist (``make eco1-bench-netlist``); ``make eco1-bench-bad`` fails on the event register clocked by the gate, ``make eco1-netlist-bad`` on a patched netlist with that clock
+   * - E2
+     - Release 1.1 plan: 16 new sinks (7.6 fF of pins plus wire) on a released leaf, with repair allowed on new nets only. Every released register on that leaf sees the clock later, and release 1.0 has +1.04 ps of hold at FF and 58.4 ps of clock slew at TT against 60 ps.
+     - serious
+     - Each group of new flops gets a leaf buffer of its own on the nearest ungated branch, sized so that its arrival matches the sibling leaves' sinks. Any endpoint whose hold slack falls below 5 ps and below its released value gets hold buffers, released paths included.
+     - The ECO's sign-off (``cpe_eco1``) and ``make checks-eco1`` on its final layout; the run record gives the sibling leaves' arrivals before and after
+   * - E3
+     - The plan said a word counts as soon as it enters the FIFO. With the event registered once, a word offered in cycle c is counted at edge c+2, so a read carried out in cycle c+1 returns the old count.
+     - moderate
+     - The word is in the count from cycle c+2, the first cycle after the edge at which it can leave, so the count is never below the words delivered and at most four above. The interface description states the cycle.
+     - ``bypass_timing``: a read in each cycle from c-2 to c+3 of a word's entry; ``make eco1-bench-bad`` fails on a counter fed one cycle early
 
 Budgets recomputed without a fault: 16 x 22,000 + 12,000 = 364,000 cells. 64/98 = 0.653 clusters per cycle with four lanes. The accumulator bound is 12 x 128 x 127 + 32,768 = 227,840, below 2^19. The register file takes 30 to 40% of the tile's cell area with four or five lanes. The tile outline is 72 to 77 um at 52% and the top about 400 x 340 um, an aspect of 1.18. The position word uses 63 of its 64 bits.

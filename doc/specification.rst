@@ -300,6 +300,23 @@ IR drop                          tile 0.237%, top 1.52%
 Power, sustained workload at TT  148.9 mW, 130.9 mW of it in the tiles and SRAMs
 ================================ ==================================================================
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.0 reports an oversize cluster only in bit 44 (``bypassed``) of its position word, so slow control cannot watch the bypass rate without reading the output stream. Release 1.1 adds the read-only counter ``BYPASSED`` at offset 0x090, which counts the position words with ``bypassed`` = 1 that enter the egress FIFO. The interface description gives its cycle rule. The tile does not change.
+
+The change is made as a functional ECO on release 1.0's top layout, because the released layout is signed off and the change is small: 17 flops (the event register ``u_collector.word_bypassed`` and the count ``u_registers.bypassed_count``), an incrementer with its saturation compare, one more address decode and one more input of the read return. The released RTL, testbench and flow stay exactly as they are, so that ``make`` still builds the release 1.0 database. The RTL and testbench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco1-src`` applies to copies under ``build/cpe_eco1``.
+
+The event register samples ``word_valid`` and bit 44 of ``word_data`` at the collector's output, not the ``pos_ready`` handshake, because ``pos_ready`` arrives late in the cycle and pops the head in the same cycle. Both new registers run on the free-running ``clk``. The nearest clock leaves are gated (the collector's word register opens only on a grant, the SRAM gates only on store accesses), and a counter on either would miss words or count idle cycles.
+
+The ECO (``make eco1-layout eco1-final``, ``flow/scripts/eco1_layout.tcl``) works on ``build/cpe/6_final.odb``:
+
+* The new registers and the cells of their input cones are taken from the patched RTL's synthesis, which is also the reference of the equivalence check. The read return keeps its released multiplexer: each of the bridge's capture registers for data bits 15:0 and the error flag gets a select ahead of its D pin that takes the count (or the write flag) when the held address is ``BYPASSED``. The netlist patch and its report are written by ``make eco1-netlist``.
+* New cells are placed at the centre of the cells they connect to and legalized with every released cell locked. Fill is taken out first and placed again at the end.
+* Each group of new registers (the counter beside the registers, the event register beside the collector) gets a leaf buffer of its own on the nearest branch of the register tree that no clock gate lies on, sized so that its clock arrives with the sibling leaves' sinks. The script traces each new register's clock back to the port and stops unless it is ``clk`` through buffers alone, as in the patched netlist.
+* The new registers join scan chain 16 ahead of its flop nearest to the counter, so chain 16 grows by 17 flops and keeps its ports.
+* Any endpoint whose hold slack at FF falls below 5 ps and below its released value gets hold buffers ahead of it. Only the nets whose pins changed are routed again, by incremental global and detailed routing.
+
 Power
 -----
 

@@ -34,6 +34,24 @@ Run                              What it covers
 
 Figures of the RTL run of commit 94249b3: 799.0 clusters per thousand cycles on the workload (target at least 650), 780.6 on the random mix, and 112 cycles of latency (at most 114).
 
+Release 1.1 bench
+-----------------
+
+The release 1.1 bench is ``eco/tb.patch`` applied to a copy of the released one (``make eco1-bench`` runs it on the patched RTL). Every run that drains the block to idle also checks that ``BYPASSED`` equals the bypassed words delivered, which the reference marks by the rule of more than six rows or columns. ``random_mix`` reads ``BYPASSED`` through its measurement window and holds each read between the words delivered before it began and four more than those delivered by its end. ``registers`` checks its reset value and a refused write, ``core_reset`` the count cleared and counting again after each reset, and ``apb_reset`` that APB resets leave it alone. Two runs are new:
+
+================================ ================================================================================
+Run                              What it covers
+================================ ================================================================================
+``bypass_timing``                a read in each core cycle from c-2 to c+3 around a bypassed word's entry in
+                                 cycle c (old count through c+1, new from c+2), and groups of 2, 4 and 2
+                                 bypassed words granted back to back, each followed by a pause of up to 748
+                                 cycles in which the count must not move
+``bypass_count``                 30% bypassed clusters on both links with a stalling consumer, reads during
+                                 traffic, refused writes, reads cut by core resets, counting again from 0
+================================ ================================================================================
+
+The bench cannot see inside the block, so it places a read's core cycle by holding ``clk`` low while the APB side raises the request and counting core edges to the acknowledge. It finds the read carried out four edges after the hold, and it takes the acknowledging edge to end the cycle of the read. A bridge with one more acknowledge stage and a counter one cycle early would pass that case. Saturation at 0xFFFF takes 65,535 bypassed words, about 82,000 cycles, so it is a run of its own outside the sign-off bench (``make eco1-bench-saturation``, 13 s). ``make eco1-bench-netlist`` runs ``bypass_timing``, ``bypass_count`` and the saturation run on a gate netlist of the top (by default the ECO's final one), and ``make eco1-bench-bad`` shows that ``bypass_timing`` fails on a counter fed one cycle early and on an event register clocked by the collector's word gate.
+
 Tile bench
 ----------
 
@@ -51,6 +69,6 @@ Known gaps
 
 * After a core reset the bridge acts on a request only once it has seen it low. At legal reset lengths the APB side has already dropped its request, so no test reaches that guard, and a mutant on it can survive.
 * A load takes fewer core cycles than one APB access, so "LOAD while a load runs" and "online write to the tile being loaded" are reached only with the core clock slowed for a short window of the ``reconfigure`` run.
-* The 16-bit saturation of DROP and MALFORMED is not reached (about 65,000 beats).
+* The 16-bit saturation of DROP and MALFORMED is not reached (about 65,000 beats). That of ``BYPASSED`` is reached only outside the sign-off bench, so a mutant on its saturation compare would survive the sign-off's mutant run.
 * Scan and ``test_mode`` are not exercised by the benches. The scan chains are checked by ``make check-scan-tile`` (Icarus, four-state) and ``check-scan-top`` (Verilator, two-state, all 18 chains with the tile netlists inside) on the netlists. The Verilator run cannot show an unknown value, and it does not shift while a reset is asserted.
 * The tile bench cannot see which lane starts when, so the collision run sweeps timings around the collision rather than proving that two lanes started together.
