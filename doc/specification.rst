@@ -312,10 +312,10 @@ The event register samples ``word_valid`` and bit 44 of ``word_data`` at the col
 The ECO (``make eco1-layout eco1-final``, ``flow/scripts/eco1_layout.tcl``) works on ``build/cpe/6_final.odb``:
 
 * The new registers and the cells of their input cones are taken from the patched RTL's synthesis, which is also the reference of the equivalence check. The read return keeps its released multiplexer: each of the bridge's capture registers for data bits 15:0 and the error flag gets a select ahead of its D pin that takes the count (or the write flag) when the held address is ``BYPASSED``. The netlist patch and its report are written by ``make eco1-netlist``.
-* New cells are placed at the centre of the cells they connect to and legalized with every released cell locked. Fill is taken out first and placed again at the end.
+* New cells are placed at the centre of the cells they connect to, except each read select, which goes beside the capture register that it drives so that the released read path gains one gate and a short wire; all are legalized with every released cell locked. Fill is taken out first and placed again at the end.
 * Each group of new registers (the counter beside the registers, the event register beside the collector) gets a leaf buffer of its own on the nearest branch of the register tree that no clock gate lies on, sized so that its clock arrives with the sibling leaves' sinks. The script traces each new register's clock back to the port and stops unless it is ``clk`` through buffers alone, as in the patched netlist.
 * The new registers join scan chain 16 ahead of its flop nearest to the counter, so chain 16 grows by 17 flops and keeps its ports.
-* Any endpoint whose hold slack at FF falls below 5 ps and below its released value gets hold buffers ahead of it. Only the nets whose pins changed are routed again, by incremental global and detailed routing.
+* Timing before routing reads the released extraction, except for the nets that the ECO makes or whose pins it changes, which are estimated from placement. Any endpoint whose hold slack at FF falls below 10 ps and below its released value gets hold buffers ahead of it; any endpoint whose setup slack at SS falls below zero and below its released value gets ``repair_timing`` with every released cell held (dont_touch). Only the nets whose pins changed are routed again, by incremental global and detailed routing.
 
 Power
 -----

@@ -39,7 +39,7 @@ ECO_RESULTS := $(abspath $(BUILD))/cpe_eco1
 ECO_FLOW = $(TOP_FLOW) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_RESULTS)/logs REPORTS_DIR=$(ECO_RESULTS)/reports \
   OBJECTS_DIR=$(ECO_RESULTS)/objects
 ECO_LAYOUT_INPUTS = $(addprefix $(BUILD)/cpe/,6_final.odb 6_final.sdc 6_final.spef) $(ECO_BUILD)/patch/eco_patch.json \
-  flow/scripts/eco1_layout.tcl flow/eco1.mk $(TOP_STAGE_INPUTS)
+  flow/scripts/eco1_layout.tcl flow/scripts/spef_without_nets.py flow/eco1.mk $(TOP_STAGE_INPUTS)
 .PHONY: eco1-layout eco1-layout-run eco1-final eco1-final-run
 
 eco1-layout:
@@ -51,7 +51,7 @@ eco1-layout-run:
 	cp $(BUILD)/cpe/6_final.sdc $(ECO_RESULTS)/eco1_start.sdc
 	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc
 	$(ECO_FLOW) NUM_CORES=6 TOP_SCRIPTS_DIR=$(CURDIR)/flow/scripts DETAILED_ROUTE_END_ITERATION=12 \
-	  ECO1_PATCH=$(ECO_RESULTS)/patch/eco_patch.json ECO1_SPEF=$(abspath $(BUILD))/cpe/6_final.spef ECO1_HOLD_MARGIN=5 \
+	  ECO1_PATCH=$(ECO_RESULTS)/patch/eco_patch.json ECO1_SPEF=$(abspath $(BUILD))/cpe/6_final.spef ECO1_HOLD_MARGIN=10 \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco1_layout.tcl RUN_LOG_NAME_STEM=5_eco1
 
 eco1-final:
@@ -67,3 +67,19 @@ eco1-final-run:
 eco1-image:
 	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd png=$(ECO_RESULTS)/cpe_eco1_routed.png \
 	  -rd cells=$(ECO_RESULTS)/eco1_cells.boxes -r flow/scripts/eco1_image.py
+
+# The SPEF copy that the layout ECO reads: a named net's section must go and the
+# other stay, and a name with no section must stop the script
+.PHONY: eco1-spef-check
+eco1-spef-check:
+	@mkdir -p $(ECO_BUILD)/spef_check
+	@printf 'u_x.q[3]\n' > $(ECO_BUILD)/spef_check/names.txt
+	python3 flow/scripts/spef_without_nets.py tests/cases/spef_two_nets.spef $(ECO_BUILD)/spef_check/names.txt \
+	  $(ECO_BUILD)/spef_check/kept.spef
+	test "$$(grep -c '^\*D_NET' $(ECO_BUILD)/spef_check/kept.spef)" -eq 1
+	grep -q '^\*D_NET \*1 ' $(ECO_BUILD)/spef_check/kept.spef
+	@printf 'u_x.q[3]\nno_such_net\n' > $(ECO_BUILD)/spef_check/names_bad.txt
+	! python3 flow/scripts/spef_without_nets.py tests/cases/spef_two_nets.spef $(ECO_BUILD)/spef_check/names_bad.txt \
+	  $(ECO_BUILD)/spef_check/kept_bad.spef 2> $(ECO_BUILD)/spef_check/bad.log
+	grep -q "1 named nets have no \*D_NET section .* no_such_net" $(ECO_BUILD)/spef_check/bad.log
+	@echo "eco1-spef-check: a named net left out, an unknown name refused"

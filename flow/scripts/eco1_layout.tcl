@@ -50,11 +50,23 @@ proc driver_of {net} {
 
 # Parasitics of the released wires
 # Nets that the ECO makes or changes are estimated from placement; the others
-# keep the released extraction, read for each corner.
-proc read_parasitics {} {
+# keep the released extraction, read for each corner. A released net whose
+# pins the ECO changes would take its released wires from the SPEF, which
+# names pins it no longer has: those nets are left out of the copy that is
+# read (flow/scripts/spef_without_nets.py), so that they keep their estimates.
+proc read_parasitics {{changed {}}} {
   estimate_parasitics -placement
+  set spef $::env(ECO1_SPEF)
+  if {[llength $changed] > 0} {
+    set names $::env(OBJECTS_DIR)/eco1_changed_nets.txt
+    set handle [open $names w]
+    puts $handle [join $changed "\n"]
+    close $handle
+    set spef $::env(OBJECTS_DIR)/eco1_kept.spef
+    exec $::env(PYTHON_EXE) $::env(TOP_SCRIPTS_DIR)/spef_without_nets.py $::env(ECO1_SPEF) $names $spef
+  }
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO1_SPEF)
+    read_spef -corner $corner $spef
   }
 }
 read_parasitics
@@ -86,10 +98,11 @@ proc net_pins {block} {
   return $pins
 }
 
-# Hold and setup slack of every endpoint before the change
-proc endpoint_slacks {} {
+# Hold slack at FF and setup slack at SS of every endpoint near its limit,
+# before the change
+proc endpoint_slacks {{delay min} {scene fast}} {
   set slacks {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 \
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max 20] {
     set pin [get_property $path endpoint]
     dict set slacks [get_full_name $pin] [list [get_property $path slack] $pin]
@@ -97,6 +110,7 @@ proc endpoint_slacks {} {
   return $slacks
 }
 set hold_before [endpoint_slacks]
+set setup_before [endpoint_slacks max slow]
 step_done released_timing
 
 # Fill out, so that new cells find free sites
@@ -108,6 +122,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 set pins_before [net_pins $block]
+
+# Released nets whose pins differ from the released layout's
+proc changed_nets {} {
+  global block pins_before
+  set now [net_pins $block]
+  set changed {}
+  dict for {name terms} $pins_before {
+    if {![dict exists $now $name] || [dict get $now $name] ne $terms} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
 
 # Routing layers and the tiles' obstruction rule as the released ECO has them;
 # the variable keeps the global route of the stage before routing out.
@@ -303,9 +330,12 @@ proc buffer_tree {net} {
 # A new register goes to the centre of the released cells that feed its cone
 # (the event register beside the collector's word register), or where its
 # loads are if its cone has none (the counter, beside the read select at the
-# bridge). Other new cells sit at the centre of their neighbours, found by a
-# few rounds of averaging. Nets with more than 16 pins or ahead of a buffer
-# tree (clock, reset, scan enable) do not pull.
+# bridge). A new cell that drives a rewired released pin (the read select in
+# front of each response register) goes beside that pin's cell, so that the
+# released path through it gains the select gate and a short wire, not a
+# detour towards the counter. Other new cells sit at the centre of their
+# neighbours, found by a few rounds of averaging. Nets with more than 16 pins
+# or ahead of a buffer tree (clock, reset, scan enable) do not pull.
 set new_names {}
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -372,6 +402,15 @@ foreach inst $new_registers {
     lappend anchored $inst
   }
 }
+foreach rewire [dict get $patch rewires] {
+  set iterm [find_iterm $block [dict get $rewire pin]]
+  set driver [driver_of [$iterm getNet]]
+  if {$driver ne "NULL" && [dict exists $new_names [[$driver getInst] getName]]
+      && [$driver getInst] ni $anchored} {
+    dict set targets [[$driver getInst] getName] [centre [$iterm getInst]]
+    lappend anchored [$driver getInst]
+  }
+}
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $new_cells {
     if {$inst in $anchored} {
@@ -402,7 +441,11 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 foreach inst $anchored {
-  utl::info FLW 1014 "[$inst getName] goes beside its cone's released cells at [microns [dict get $targets [$inst getName]]]"
+  if {$inst in $new_registers} {
+    utl::info FLW 1014 "[$inst getName] goes beside its cone's released cells at [microns [dict get $targets [$inst getName]]]"
+  } else {
+    utl::info FLW 1038 "[$inst getName] goes beside the released register it drives, at [microns [dict get $targets [$inst getName]]]"
+  }
 }
 
 # Released nets from the nearest net of their buffer trees
@@ -782,7 +825,7 @@ step_done placement
 # read return's registers, the chain flop after the new ones, and any released
 # path that the new loads slow. Each such pin gets a chain of BUFx2 ahead of
 # it (about 10 ps each at FF), as many as its setup slack less 20 ps allows.
-read_parasitics
+read_parasitics [changed_nets]
 set margin $::env(ECO1_HOLD_MARGIN)
 set hold_after [endpoint_slacks]
 set hold_plan {}
@@ -832,9 +875,70 @@ if {$hold_fixes > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  read_parasitics
+  read_parasitics [changed_nets]
 }
 utl::info FLW 1029 "$hold_fixes hold buffers ahead of [llength $hold_plan] pins"
+
+# Setup after the change
+# An endpoint whose setup slack at SS falls below zero and below what it was
+# gets repair_timing with every released cell dont_touch, so that only new
+# cells are sized or buffered; the new cells are then legalized as above.
+proc setup_losses {} {
+  global setup_before
+  set losses {}
+  dict for {pin entry} [endpoint_slacks max slow] {
+    lassign $entry slack sta_pin
+    set before [expr {[dict exists $setup_before $pin] ? [lindex [dict get $setup_before $pin] 0] : inf}]
+    if {$slack < 0 && $slack < $before - 0.1} {
+      lappend losses [list $pin $slack $before]
+    }
+  }
+  return $losses
+}
+set losses [setup_losses]
+foreach loss $losses {
+  utl::info FLW 1039 [format "%s: setup %.1f ps at SS (before %s)" [lindex $loss 0] [lindex $loss 1] \
+    [expr {[lindex $loss 2] == inf ? "new" : [format %.1f [lindex $loss 2]]}]]
+}
+set setup_repaired 0
+if {[llength $losses] > 0} {
+  set released_insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]]} {
+      lappend released_insts [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $released_insts]
+  set count_before [llength [$block getInsts]]
+  log_cmd repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  unset_dont_touch [get_cells $released_insts]
+  foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+      lappend new_cells $inst
+      dict set new_names [$inst getName] 1
+    }
+  }
+  set setup_repaired [expr {[llength [$block getInsts]] - $count_before}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  read_parasitics [changed_nets]
+  set losses [setup_losses]
+  foreach loss $losses {
+    utl::warn FLW 1040 [format "%s: setup %.1f ps at SS after repair (before %s)" [lindex $loss 0] [lindex $loss 1] \
+      [expr {[lindex $loss 2] == inf ? "new" : [format %.1f [lindex $loss 2]]}]]
+  }
+}
+utl::info FLW 1041 "[llength $losses] endpoints below zero and below their released setup slack; repair_timing added $setup_repaired cells"
 
 set new_setup inf
 set new_hold inf
@@ -849,7 +953,14 @@ utl::info FLW 1030 [format "New registers before routing: setup %.1f ps, hold %.
   $new_setup $new_hold]
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 step_done repair
+if {[info exists ::env(ECO1_PROBE)] && $::env(ECO1_PROBE) eq "repair"} {
+  # A probe of placement and repair: stops before routing and writes nothing
+  utl::info FLW 1042 "Probe stops after repair; step times (s): $step_times"
+  exit
+}
 
 # Routing of new and touched nets
 global_connect
@@ -925,8 +1036,19 @@ step_done fill
 set added {}
 set resized {}
 set kept 0
+# Fill is counted apart: it was taken out and placed again, and the new fill
+# may reuse a released fill cell's name at another site or size.
+set fill_after 0
+set fill_names {}
+foreach name $fillers {
+  dict set fill_names $name 1
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_after
+    continue
+  }
   if {![dict exists $masters $name]} {
     lappend added [list $name [[$inst getMaster] getName]]
     continue
@@ -941,32 +1063,29 @@ foreach inst [$block getInsts] {
 }
 set removed {}
 dict for {name master} $masters {
+  if {[dict exists $fill_names $name]} {
+    continue
+  }
   if {[$block findInst $name] eq "NULL"} {
     lappend removed $name
   }
 }
 set handle [open $::env(RESULTS_DIR)/eco1_cells.rpt w]
 puts $handle "# Cells of the ECO against the released layout (written by flow/scripts/eco1_layout.tcl)"
-set added_fill [llength [lsearch -all -regexp $added {^\S+ (FILLER|DECAP)}]]
-puts $handle "added [llength $added] ([expr {[llength $added] - $added_fill}] logic and clock, $added_fill fill), resized [llength $resized], moved [llength $moved], removed [llength $removed]"
+puts $handle "added [llength $added] logic and clock cells, resized [llength $resized], moved [llength $moved], removed [llength $removed]"
+puts $handle "fill: [llength $fillers] cells taken out, $fill_after placed again after the new cells"
 puts $handle "nets routed again [llength $nets]"
 foreach item $added {
-  if {![regexp {^(FILLER|DECAP)} [lindex $item 1]]} {
-    puts $handle "added [lindex $item 0] [lindex $item 1]"
-  }
+  puts $handle "added [lindex $item 0] [lindex $item 1]"
 }
 foreach name $removed {
-  if {$name in $fillers} {
-    puts $handle "removed $name: fill taken out for the new cells and placed again after them"
-  } else {
-    set reason "not in the patch"
-    foreach item $removed_cells {
-      if {[lindex $item 0] eq $name} {
-        set reason [lindex $item 1]
-      }
+  set reason "not in the patch"
+  foreach item $removed_cells {
+    if {[lindex $item 0] eq $name} {
+      set reason [lindex $item 1]
     }
-    puts $handle "removed $name: $reason"
   }
+  puts $handle "removed $name: $reason"
 }
 foreach name $moved {
   puts $handle "moved $name"
@@ -978,9 +1097,6 @@ set handle [open $::env(RESULTS_DIR)/eco1_cells.boxes w]
 puts $handle "# name master x0 y0 x1 y1 (um), written by flow/scripts/eco1_layout.tcl"
 foreach item $added {
   lassign $item name master
-  if {[regexp {^(FILLER|DECAP)} $master]} {
-    continue
-  }
   set box [[$block findInst $name] getBBox]
   puts $handle [format "%s %s %.3f %.3f %.3f %.3f" $name $master [expr {[$box xMin] / double($dbu)}] \
     [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
