@@ -2,6 +2,9 @@
 # klayout -zz -rd gds=GDS -rd png=PNG -rd cells=CELL_BOXES -r eco1_image.py
 import os
 
+# The top's script below uses the name 'cells' for a region of its own
+cell_boxes = cells
+
 # The routed picture first, as the top's own script draws it
 base = os.path.join(os.path.dirname(os.path.abspath(__file__)), "top_routed_image.py")
 with open(base) as script:
@@ -12,7 +15,7 @@ with open(base) as script:
 marked = 1010
 rings = pya.Region()
 count = 0
-with open(cells) as boxes:
+with open(cell_boxes) as boxes:
     for line in boxes:
         if not line.strip() or line.startswith("#"):
             continue
@@ -23,7 +26,7 @@ with open(cells) as boxes:
         rings += outer - inner
         count += 1
 if count == 0:
-    raise RuntimeError(f"no cells in {cells}")
+    raise RuntimeError(f"no cells in {cell_boxes}")
 top.shapes(drawing(marked)).insert(rings.merged())
 put_label(f"ECO: {count} new cells, ringed", pya.DPoint(die.left + 4.0, die.bottom - 26.0), 5.0, centred=False)
 show(marked, 0xFF2020)

@@ -302,6 +302,9 @@ if {[dict size $clock_pins] != [llength $new_registers]} {
   utl::error FLW 1013 "[dict size $clock_pins] clock references for [llength $new_registers] new registers"
 }
 
+# The nets of a released buffer tree: the net and those that non-inverting
+# buffers on it drive, down the tree. New cells are not followed, so that the
+# patch's own buffers never count as part of a released tree.
 proc buffer_tree {net} {
   set nets [list $net]
   set queue [list $net]
@@ -312,7 +315,8 @@ proc buffer_tree {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+          || ([info exists ::new_names] && [dict exists $::new_names [$inst getName]])} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -486,6 +490,19 @@ foreach inst $new_cells {
   }
 }
 utl::info FLW 1015 "$moved_pins pins of new cells take the nearest net of their released buffer trees"
+# No new cell may read a net that it drives (the patch's own buffers are not
+# part of a released buffer tree)
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver ne "NULL" && [$driver getInst] eq $inst} {
+        utl::error FLW 1043 "[$inst getName] reads its own output through net [$net getName]"
+      }
+    }
+  }
+}
 step_done patch
 
 # Clock
