@@ -31,6 +31,7 @@ include flow/eco1.mk
 include flow/eco1_synth.mk
 include eco/bench.mk
 include scripts/checks_eco1.mk
+include scripts/handoff_eco1.mk
 include tb/bench.mk
 include tb/cpe_tile_bench.mk
 
@@ -43,9 +44,9 @@ include tb/cpe_tile_bench.mk
 # A failed level or check does not stop the others (-k), so that one run reports every
 # miss; the target fails if anything failed.
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-levels; levels=$$?; \
+	$(MAKE) --no-print-directory -k -j3 signoff-levels; levels=$$?; \
 	$(MAKE) -k -j4 --no-print-directory checks check-scan-top check-xcheck-netlist check-clocks-tile check-clocks-top \
-	  check-top-final check-flat-timing check-lef signoff-views; checks=$$?; \
+	  check-top-final check-flat-timing check-lef checks-eco1 signoff-views; checks=$$?; \
 	echo "signoff levels: exit $$levels; own checks and views: exit $$checks"; \
 	test $$levels -eq 0 && test $$checks -eq 0
 
@@ -53,7 +54,7 @@ signoff:
 signoff-views:
 	$(MAKE) -j1 --no-print-directory views check-handoff-sdc
 
-signoff-levels: signoff-tile signoff-top
+signoff-levels: signoff-tile signoff-top signoff-eco1
 
 tile-flow:
 	$(MAKE) -j1 --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract
@@ -77,31 +78,28 @@ signoff-tile: tile-flow
 signoff-tile-run:
 	signoff run signoff/cpe_tile.toml -j 4 --out $(BUILD)/signoff/cpe_tile $(SIGNOFF_ARGS)
 
-signoff-top: tile-flow
+# The top's flow runs once for both top layouts: release 1.0's sign-off and the
+# ECO of release 1.1 (flow/eco1.mk) go side by side after it. The patched RTL's
+# synthesis needs no layout and goes beside the tile's flow.
+.PHONY: top-flow eco1-flow
+top-flow: tile-flow
 	$(MAKE) -j1 --no-print-directory top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps top-abstract-views
+
+eco1-flow: top-flow eco1-synth
+	$(MAKE) -j1 --no-print-directory eco1-netlist eco1-layout eco1-final eco1-abstract-views
+
+signoff-eco1: eco1-flow signoff-tile
+
+signoff-top: top-flow signoff-tile
 	$(call stage,signoff-top,$(SIGNOFF_INPUTS) $(SIGNOFF_TOP_LAYOUT),$(BUILD)/signoff/cpe/report.json,top-final)
 
 signoff-top-run:
 	signoff run signoff/cpe.toml -j 8 --out $(BUILD)/signoff/cpe $(SIGNOFF_ARGS)
 
-# Hand-off views of both levels
-VIEWS := $(BUILD)/views
-TILE_VIEWS := results/6_final.gds results/6_final.v cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib
-TOP_VIEWS := 6_final.gds 6_final.v cpe.lef cpe_slow.lib cpe_typical.lib cpe_fast.lib
-views: handoff-sdc
-	@for view in $(addprefix $(BUILD)/cpe_tile/,$(TILE_VIEWS)) $(addprefix $(BUILD)/cpe/,$(TOP_VIEWS)); do \
-	  test -s $$view || { echo "no $$view"; exit 1; }; done
-	mkdir -p $(VIEWS)
-	cp $(BUILD)/cpe_tile/results/6_final.gds $(VIEWS)/cpe_tile.gds
-	cp $(BUILD)/cpe_tile/results/6_final.v $(VIEWS)/cpe_tile.v
-	cp $(BUILD)/cpe_tile/cpe_tile.lef $(BUILD)/cpe_tile/cpe_tile_slow.lib $(BUILD)/cpe_tile/cpe_tile_typical.lib \
-	  $(BUILD)/cpe_tile/cpe_tile_fast.lib $(VIEWS)/
-	cp $(BUILD)/cpe/6_final.gds $(VIEWS)/cpe.gds
-	cp $(BUILD)/cpe/6_final.v $(VIEWS)/cpe.v
-	cp $(BUILD)/cpe/cpe.lef $(BUILD)/cpe/cpe_slow.lib $(BUILD)/cpe/cpe_typical.lib $(BUILD)/cpe/cpe_fast.lib $(VIEWS)/
-	@for view in cpe_tile_func cpe_tile_shift cpe_func cpe_shift; do for corner in "" _typical _fast; do \
-	  test -s $(VIEWS)/$$view$$corner.sdc || { echo "no $(VIEWS)/$$view$$corner.sdc"; exit 1; }; done; done
-	for level in cpe_tile cpe; do \
-	  ls $(BUILD)/signoff/$$level/parasitics/*.spef > /dev/null || { echo "no parasitics of $$level from a sign-off run"; exit 1; }; \
-	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do cp $$spef $(VIEWS)/$${level}_$$(basename $$spef); done; \
-	done
+# Hand-off views of both levels: release 1.1 with the ECO's top in build/views,
+# release 1.0 with the released top in build/views-1.0
+views: eco1-abstract-views handoff-sdc-1.1
+	$(call handoff_views,1.1)
+
+views-1.0: handoff-sdc-1.0
+	$(call handoff_views,1.0)

@@ -33,6 +33,9 @@ step model make --no-print-directory model-selftest model-vectors model-check
 # Sign-off of sources and benches
 step signoff_tile_function signoff run signoff/cpe_tile.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpe_tile
 step signoff_top_function signoff run signoff/cpe.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpe
+step eco1_function bash -c "make --no-print-directory eco1-src && signoff run signoff/cpe_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff-ci/cpe_eco1"
+step eco1_bench_bad make --no-print-directory eco1-bench-bad ECO1_BENCH_JOBS=8
+step eco1_spef make --no-print-directory eco1-spef-check
 
 # Top bench with the RTL's assertions, and a planted fault that one must stop
 step bench_assertions make --no-print-directory bench-top bench-top-assert-bad BENCH_TOP_JOBS=8

@@ -1,19 +1,37 @@
-# Hand-off views for chip integration: standalone constraints and their checks, LEF checks
+# Hand-off views for chip integration: the views of each release, standalone
+# constraints and their checks, LEF and header checks
 
-HANDOFF_VIEWS ?= $(CURDIR)/$(BUILD)/views
-HANDOFF_WORK ?= $(CURDIR)/$(BUILD)/handoff
+# Release 1.1 hands off the ECO's top (build/cpe_eco1) and release 1.0 the released
+# one (build/cpe), each with the same tile. HANDOFF_RELEASE=1.0 points the constraint,
+# LEF and header targets at release 1.0.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(filter $(HANDOFF_RELEASE),1.1 1.0),)
+$(error HANDOFF_RELEASE is '$(HANDOFF_RELEASE)', neither 1.1 nor 1.0)
+endif
+
+HANDOFF_BUILD = $(abspath $(BUILD))
+HANDOFF_VIEWS_1.1 ?= $(HANDOFF_BUILD)/views
+HANDOFF_VIEWS_1.0 ?= $(HANDOFF_BUILD)/views-1.0
+HANDOFF_WORK_1.1 ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_WORK_1.0 ?= $(HANDOFF_BUILD)/handoff-1.0
+HANDOFF_LAYOUT_1.1 ?= $(HANDOFF_BUILD)/cpe_eco1
+HANDOFF_LAYOUT_1.0 ?= $(HANDOFF_BUILD)/cpe
+HANDOFF_SIGNOFF_1.1 ?= $(HANDOFF_BUILD)/signoff/cpe_eco1
+HANDOFF_SIGNOFF_1.0 ?= $(HANDOFF_BUILD)/signoff/cpe
+HANDOFF_VIEWS = $(HANDOFF_VIEWS_$(HANDOFF_RELEASE))
+HANDOFF_WORK = $(HANDOFF_WORK_$(HANDOFF_RELEASE))
 
 # Final databases, the tile's timing views and sign-off's parasitics (one SPEF a process
 # corner). Without sign-off's SPEF the flow's own extraction beside the database is used.
-HANDOFF_TILE_ODB ?= $(CURDIR)/$(BUILD)/cpe_tile/results/6_final.odb
-HANDOFF_TOP_ODB ?= $(CURDIR)/$(BUILD)/cpe/6_final.odb
-HANDOFF_TILE_SPEF_DIR ?= $(CURDIR)/$(BUILD)/signoff/cpe_tile/parasitics
-HANDOFF_TOP_SPEF_DIR ?= $(CURDIR)/$(BUILD)/signoff/cpe/parasitics
-HANDOFF_TILE_VIEWS ?= $(CURDIR)/$(BUILD)/cpe_tile
+HANDOFF_TILE_ODB ?= $(HANDOFF_BUILD)/cpe_tile/results/6_final.odb
+HANDOFF_TOP_ODB ?= $(HANDOFF_LAYOUT_$(HANDOFF_RELEASE))/6_final.odb
+HANDOFF_TILE_SPEF_DIR ?= $(HANDOFF_BUILD)/signoff/cpe_tile/parasitics
+HANDOFF_TOP_SPEF_DIR ?= $(HANDOFF_SIGNOFF_$(HANDOFF_RELEASE))/parasitics
+HANDOFF_TILE_VIEWS ?= $(HANDOFF_BUILD)/cpe_tile
 
 # Sign-off's own copies of kit Liberty files, read in place of the kit's. Empty: the kit's.
-HANDOFF_TILE_LIBERTY_DIR ?= $(CURDIR)/$(BUILD)/signoff/cpe_tile/liberty
-HANDOFF_TOP_LIBERTY_DIR ?= $(CURDIR)/$(BUILD)/signoff/cpe/liberty
+HANDOFF_TILE_LIBERTY_DIR ?= $(HANDOFF_BUILD)/signoff/cpe_tile/liberty
+HANDOFF_TOP_LIBERTY_DIR ?= $(HANDOFF_SIGNOFF_$(HANDOFF_RELEASE))/liberty
 
 HANDOFF_ODB_cpe_tile = $(HANDOFF_TILE_ODB)
 HANDOFF_ODB_cpe = $(HANDOFF_TOP_ODB)
@@ -21,6 +39,13 @@ HANDOFF_SPEF_DIR_cpe_tile = $(HANDOFF_TILE_SPEF_DIR)
 HANDOFF_SPEF_DIR_cpe = $(HANDOFF_TOP_SPEF_DIR)
 HANDOFF_LIBERTY_cpe_tile = $(HANDOFF_TILE_LIBERTY_DIR)
 HANDOFF_LIBERTY_cpe = $(HANDOFF_TOP_LIBERTY_DIR)
+
+# Paths in headers
+# Paths below these folders print as build/ and as relative to the checkout. A build
+# folder filled in another checkout can add that checkout's build folder here.
+HANDOFF_BUILD_PATHS ?= $(sort $(HANDOFF_BUILD) $(realpath $(BUILD)))
+HANDOFF_ROOTS ?= $(sort $(CURDIR) $(realpath $(CURDIR)))
+handoff_paths = HANDOFF_BUILD_PATHS="$(HANDOFF_BUILD_PATHS)" HANDOFF_ROOTS="$(HANDOFF_ROOTS)"
 
 # Project constraints of each view
 HANDOFF_SOURCE_cpe_tile_func = constraints/cpe_tile.sdc
@@ -40,7 +65,7 @@ handoff_spef = $(firstword $(wildcard $(HANDOFF_SPEF_DIR_$(1))/$(2).spef) \
   $(wildcard $(dir $(HANDOFF_ODB_$(1)))6_final.spef))
 
 # One OpenROAD session of scripts/handoff_sdc.tcl; $(1) view, $(2) log name, then settings
-handoff_session = (HANDOFF_LEVEL=$(call handoff_level,$(1)) HANDOFF_MODE=$(call handoff_mode,$(1)) \
+handoff_session = (HANDOFF_LEVEL=$(call handoff_level,$(1)) HANDOFF_MODE=$(call handoff_mode,$(1)) $(handoff_paths) \
   HANDOFF_ODB=$(HANDOFF_ODB_$(call handoff_level,$(1))) HANDOFF_LIBERTY=$(HANDOFF_LIBERTY_$(call handoff_level,$(1))) \
   HANDOFF_TILE_VIEWS=$(HANDOFF_TILE_VIEWS) $(3) \
   openroad -no_init -no_splash -threads 4 -exit $(CURDIR)/scripts/handoff_sdc.tcl >$(HANDOFF_WORK)/$(2).log 2>&1; \
@@ -62,7 +87,8 @@ $(addprefix handoff-sdc-,$(HANDOFF_SDC_VIEWS)): handoff-sdc-%:
 	  HANDOFF_CORNER=$(corner) HANDOFF_SOURCE=$(HANDOFF_SOURCE_$*) \
 	  HANDOFF_SPEF=$(call handoff_spef,$(call handoff_level,$*),$(HANDOFF_PROCESS_$(corner))) \
 	  HANDOFF_OUTPUT=$(HANDOFF_WORK)/$*_arrivals_$(corner).tcl) &&) true
-	@$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_STEP=write HANDOFF_CORNER=$(corner) HANDOFF_LEVEL=$(call handoff_level,$*) \
+	@$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_STEP=write HANDOFF_RELEASE=$(HANDOFF_RELEASE) $(handoff_paths) \
+	  HANDOFF_CORNER=$(corner) HANDOFF_LEVEL=$(call handoff_level,$*) \
 	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_SOURCE=$(HANDOFF_SOURCE_$*) \
 	  HANDOFF_OUTPUT=$(call handoff_file,$*,$(corner)) \
 	  HANDOFF_ARRIVALS="$(foreach arrivals,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$*_arrivals_$(arrivals).tcl)" \
@@ -100,8 +126,8 @@ check-handoff-sdc-bad:
 	  $(HANDOFF_WORK)/cpe_tile_func_slow_check.log
 
 # Pins and pin-layer obstructions of both abstracts
-HANDOFF_TILE_LEF ?= $(CURDIR)/$(BUILD)/cpe_tile/cpe_tile.lef
-HANDOFF_TOP_LEF ?= $(CURDIR)/$(BUILD)/cpe/cpe.lef
+HANDOFF_TILE_LEF ?= $(HANDOFF_TILE_VIEWS)/cpe_tile.lef
+HANDOFF_TOP_LEF ?= $(HANDOFF_LAYOUT_$(HANDOFF_RELEASE))/cpe.lef
 
 lef_check = (mkdir -p $(HANDOFF_WORK); CHECK_LEF=$(1) openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_lef.tcl \
   >$(HANDOFF_WORK)/$(2).log 2>&1; status=$$?; grep "^LEF" $(HANDOFF_WORK)/$(2).log || \
@@ -122,12 +148,70 @@ check-lef-bad:
 	grep -q "^LEF FAIL lef_faults: 1 of 1 obstructions on the pin layer M4 have no DESIGNRULEWIDTH" \
 	  $(HANDOFF_WORK)/lef_bad.log
 
-# Integration notes from the build's reports, for the runs named
-# (make integration-notes TOP_RUN=r1 TILE_RUN=r1)
+# Views of a release
+# $(1) is the release. Once its constraints are written (handoff-sdc-1.1 or -1.0),
+# every other view is copied with the paths in its header shortened, and a missing
+# source stops the copy before it starts. The SPEF files are sign-off's, one a
+# process corner.
+HANDOFF_TILE_RESULTS = $(dir $(HANDOFF_TILE_ODB))
+handoff_copies = \
+  $(HANDOFF_TILE_RESULTS)6_final.gds $(HANDOFF_VIEWS_$(1))/cpe_tile.gds \
+  $(HANDOFF_TILE_RESULTS)6_final.v $(HANDOFF_VIEWS_$(1))/cpe_tile.v \
+  $(foreach view,cpe_tile.lef cpe_tile_slow.lib cpe_tile_typical.lib cpe_tile_fast.lib,$(HANDOFF_TILE_VIEWS)/$(view) \
+    $(HANDOFF_VIEWS_$(1))/$(view)) \
+  $(foreach process,SS TT FF,$(HANDOFF_TILE_SPEF_DIR)/$(process).spef $(HANDOFF_VIEWS_$(1))/cpe_tile_$(process).spef) \
+  $(HANDOFF_LAYOUT_$(1))/6_final.gds $(HANDOFF_VIEWS_$(1))/cpe.gds \
+  $(HANDOFF_LAYOUT_$(1))/6_final.v $(HANDOFF_VIEWS_$(1))/cpe.v \
+  $(foreach view,cpe.lef cpe_slow.lib cpe_typical.lib cpe_fast.lib,$(HANDOFF_LAYOUT_$(1))/$(view) $(HANDOFF_VIEWS_$(1))/$(view)) \
+  $(foreach process,SS TT FF,$(HANDOFF_SIGNOFF_$(1))/parasitics/$(process).spef $(HANDOFF_VIEWS_$(1))/cpe_$(process).spef)
+handoff_sdc_files = $(foreach view,$(HANDOFF_SDC_VIEWS),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_VIEWS_$(1))/$(view)$(if $(filter-out slow,$(corner)),_$(corner)).sdc))
+
+define handoff_views
+@for view in $(call handoff_sdc_files,$(1)); do test -s $$view || { echo "no $$view"; exit 1; }; done
+HANDOFF_STEP=copy $(handoff_paths) tclsh scripts/handoff_sdc.tcl $(call handoff_copies,$(1))
+endef
+
+# Either release through the same targets
+.PHONY: views-1.0 handoff-sdc-1.1 handoff-sdc-1.0 check-handoff-sdc-1.0 check-lef-1.0 check-view-headers-1.0
+handoff-sdc-1.1:
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_RELEASE=1.1
+
+handoff-sdc-1.0 check-handoff-sdc-1.0 check-lef-1.0 check-view-headers-1.0:
+	$(MAKE) --no-print-directory $(patsubst %-1.0,%,$@) HANDOFF_RELEASE=1.0
+
+# No header of a view may name a folder of the machine that wrote it
+HANDOFF_ABSOLUTE = /var/ /tmp/ /work/ /opt/ $(CURDIR)
+view_headers = (mkdir -p $(HANDOFF_WORK); HANDOFF_STEP=headers HANDOFF_ABSOLUTE="$(HANDOFF_ABSOLUTE)" $(handoff_paths) \
+  tclsh scripts/handoff_sdc.tcl $(1) >$(HANDOFF_WORK)/$(2).log 2>&1; status=$$?; \
+  grep "^VIEW HEADERS" $(HANDOFF_WORK)/$(2).log || echo "VIEW HEADERS FAIL: no result in $(HANDOFF_WORK)/$(2).log"; \
+  test $$status -eq 0)
+
+.PHONY: check-view-headers check-view-headers-bad
+check-view-headers:
+	@$(call view_headers,$(HANDOFF_VIEWS),view_headers)
+
+# A timing view and a constraint file with absolute paths in their headers must fail,
+# while a path in the body of the timing view is not flagged
+check-view-headers-bad:
+	rm -rf $(HANDOFF_WORK)/view_headers_bad && mkdir -p $(HANDOFF_WORK)/view_headers_bad
+	cp tests/cases/view_headers_absolute.lib $(HANDOFF_WORK)/view_headers_bad/cpe_slow.lib
+	cp tests/cases/view_headers_absolute.sdc $(HANDOFF_WORK)/view_headers_bad/cpe_func.sdc
+	! $(call view_headers,$(HANDOFF_WORK)/view_headers_bad,view_headers_bad)
+	grep -q "^VIEW HEADERS FAIL cpe_slow.lib:5: .* /var/cache/build/cpe/6_final.odb" $(HANDOFF_WORK)/view_headers_bad.log
+	grep -q "^VIEW HEADERS FAIL cpe_slow.lib:7: .* /work/checkout/constraints/cpe_view.sdc" $(HANDOFF_WORK)/view_headers_bad.log
+	grep -q "^VIEW HEADERS FAIL cpe_slow.lib:9: .* /opt/orfs/flow/" $(HANDOFF_WORK)/view_headers_bad.log
+	grep -q "^VIEW HEADERS FAIL cpe_func.sdc:3: .* /tmp/checkout/constraints/cpe_func.sdc" $(HANDOFF_WORK)/view_headers_bad.log
+	grep -q "^VIEW HEADERS FAIL: 4 faults in 2 views" $(HANDOFF_WORK)/view_headers_bad.log
+
+# Integration notes from the build's reports, for the runs named: release 1.0 from
+# the released top (make integration-notes TOP_RUN=r2 TILE_RUN=r2), release 1.1 from
+# the ECO on it (... ECO_RUN=NAME), with build/cpe_eco1 and build/signoff/cpe_eco1
 .PHONY: integration-notes integration-notes-bad
 integration-notes:
-	@test -n "$(TOP_RUN)" -a -n "$(TILE_RUN)" || { echo "name the runs: TOP_RUN=... TILE_RUN=..."; exit 1; }
-	python3 scripts/integration_notes.py --top-run $(TOP_RUN) --tile-run $(TILE_RUN) --build $(BUILD)
+	@test -n "$(TOP_RUN)" -a -n "$(TILE_RUN)" || { echo "name the runs: TOP_RUN=... TILE_RUN=..., and ECO_RUN=... for release 1.1"; exit 1; }
+	python3 scripts/integration_notes.py --top-run $(TOP_RUN) --tile-run $(TILE_RUN) $(if $(ECO_RUN),--eco-run $(ECO_RUN)) \
+	  --build $(BUILD)
 
 # A build with no reports must stop the script, and leave no notes behind
 integration-notes-bad:
