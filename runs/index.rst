@@ -296,3 +296,44 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0 after detailed route and each ECO round; DRC passes
      - 4,562.0 (sign-off)
      - :doc:`top_closure`
+   * - d1
+     - both levels, ``make signoff`` from an empty build folder at 1a9bff5 (release 1.0's flow), base of the release 1.1 ECO runs
+     - SIGNOFF PASS on cpe_tile and cpe; every own check passes; 7 h 35 min beside other work
+     - +20.0 (sign-off)
+     - 0
+     - +1.04 at FF (sign-off)
+     - 0
+     - 0; DRC passes
+     - 4,562.0 (sign-off)
+     - :doc:`release_1_1`
+   * - e1
+     - cpe_eco1, layout ECO of 7c5a84b on d1's top
+     - final; not signed off
+     - -85.0 (flow constraints, extracted)
+     - not read
+     - -10.3 at FF (flow constraints)
+     - not read
+     - 0 after the ECO's detailed route
+     - 152 cells added
+     - :doc:`release_1_1`
+   * - e2
+     - cpe_eco1, layout ECO of d88aaab on d1's top
+     - final; sign-off fails structure, equiv, constrained and gate simulation on two loops the script made
+     - +13.4 (flow constraints, extracted); slack passes in sign-off
+     - not read
+     - +0.3 at FF (flow constraints)
+     - not read
+     - 0 after the ECO's detailed route
+     - 162 cells added
+     - :doc:`release_1_1`
+
+Release 1.0: how it closed
+--------------------------
+
+The state of the project as the release run r2 left it, kept here as history; the README gives the design as it stands. The figures are those of the runs named.
+
+Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494, with no change since; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS, t5); the top from synthesis to GDS with its ECO stage in ``make signoff``, and a whole sign-off run of p6 in which DRC, LVS, IR drop, power, crossings, clocks, routing, equivalence, gate simulation and the constraints pass; the top's tile clock distribution by hubs and legs, gate clones, port buffers on every scan_out, the keep-out halo and the tile abstract's own DESIGNRULEWIDTH (``runs/top_closure.rst``); the project's own checks on p6's final layout: scan shift through all 18 chains, the four-state reset check, the register file share (19.5%), clock insertion, means and SLVT share, and the floorplan rules pass, each seen to fail on a planted fault; the register-file report, the integration notes, and every hand-off view of both levels from ``make views`` on p6 and t5, with standalone constraints for each level, mode and corner (SS, TT and FF since commit b16896a) that ``make check-handoff-sdc`` times equal to the project's own (12 of 12 on p6 and t5, written to a scratch folder); ``runs/signoff.csv`` from p6's whole run (``--record``), its top rows renewed from p9b; the top's setup, hold, slew and port skew misses of p6 to p8, closed in p9b by port register taps on the register tree, the constraints read again at global route, slew buffers taken from the timer's limit check, and a second ECO round (``runs/top_closure.rst``); on p9b's final layout ``make check-top-final``, ``check-scan-top``, ``check-xcheck-netlist`` and ``check-lef`` pass; CI (10 of 10 on commit c75d367 in a clean clone with an empty HOME, 21 min).
+
+Closed since p9b, each shown on run p10c's final layout (the flow's scripts on p10's detailed route, taken through the rest of ``make signoff`` by hand): the tile and top register clock means (-18.2 ps at SS, +8.6 ps at FF, where p9b read -34.0 at SS), by the ECO's BUFx16f ahead of the tile tree where the extracted SS gap lies below -25 ps (commit d706bb6); flat timing in func and shift at SS and FF (func hold at FF +0.6 ps, p9b -1.7), by the collector's 20 ps hold margin (commit e052d76); the keep-out's router marker (p10: one M2 Metal Spacing marker that 46 route passes and 12 ECO passes kept), by 72 nm track margins beside the obstruction on M1 to M5 (commit cb8ddf0): both ECO rounds of p10c and r1's detailed route ended with no marker, and the floorplan rules pass. The one slew pin of p10c's sign-off (``_30588_/A1``, 0.385 ns at the end of a 240 um net that both ECO rounds buffered beside its driver) is closed by a slew buffer halfway to the loads where every load is over 80 um away (commit a0d2fa5): r1's first ECO round placed three that way, and r1's sign-off passed electrical. Every own check passed on p10c: scan shift through all 18 chains, the four-state checks, the register file share, clocks and SLVT share, the floorplan rules, flat timing and the abstracts' pins.
+
+Closed by the release run r2 (commits e57eaa9 and c75d367): the tile clock distribution's detour. r1's global route took its south-west leg to tiles 4 and 5 by the channel north of them, which cost flat hold at FF into tile 5 (-15.6 ps); a probe showed the detour appears as soon as pin access has run. Each leg buffer now drives a column buffer for each of its two columns, beside the tile edge with the clock pins, so that every tree wire runs straight along a channel or beside a column, and the global-route stage stops where a tile tree load lies on guides over 1.25 times its direct distance and 10 um (``make check-tile-clock-guides``; it fails on r1's global route and on its planted detour). In r2 every tile tree load passed that check, and the whole ``make signoff`` passed: both levels signed off, flat timing met in func and shift at SS and FF, and every other own check, view and standalone constraint file passed: ``make views`` built every hand-off view of both levels from r2's layouts and sign-off parasitics, ``make check-handoff-sdc`` timed all 12 standalone constraint files equal to the project's (``cpe_func.sdc``: setup 20.032 ps at SS; ``cpe_func_fast.sdc``: hold 1.037 ps at FF), and ``doc/integration.rst`` is written by ``make integration-notes TOP_RUN=r2 TILE_RUN=r2`` from r2's build (the tile's layout there is r1's, kept by its stage keys, and equals t5's; its sign-off ran again in r2).

@@ -4,7 +4,9 @@ The cluster position engine (`cpe`) turns pixel clusters from two front-end link
 
 <img src="runs/cpe_routed_r2.png" width="360" alt="routed top of release run r2: sixteen tiles outlined, spine logic, SRAMs, keep-out hatched">
 
-**Status: release 1.0, from the release run r2: one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit c75d367 (the tile's stages kept from run r1 by their content keys, the tile's sign-off and the whole top run anew) gave SIGNOFF PASS on `cpe_tile` and `cpe`, and every own check passed in the same run (`signoff levels: exit 0; own checks and views: exit 0`). The figures below come from r2 unless a row names another run; the run records are in `runs/`. Release 1.0 rebuilds from an empty build folder with equal figures: run r3, `make signoff` from a clean checkout of commit a66b590, gave SIGNOFF PASS on both levels (`cpe`: 30 passed, also with `--release`) and every own check with r2's figures.**
+**Status: release 1.0 is declared, from the release run r2: one `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit c75d367 gave SIGNOFF PASS on `cpe_tile` and `cpe`, and every own check passed in the same run. It rebuilds from an empty build folder with equal figures: run r3, `make signoff` from a clean checkout of commit a66b590, 5 h 44 min, SIGNOFF PASS on both levels (`cpe`: 30 passed, also with `--release`). The figures below are release 1.0's and come from r2 unless a row names another run; the run records are in `runs/`.**
+
+**Release 1.1 (the read-only register `BYPASSED`, added as a functional ECO on release 1.0's top layout) is not declared: its RTL and bench patches, netlist patch, layout ECO, sign-off configuration and own checks are in the repository, and its state is given under "Closed and open" below and in `runs/release_1_1.rst`.**
 
 ## Targets and measured results
 
@@ -49,13 +51,16 @@ SIGNOFF PASS cpe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, fau
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` (`make ci`) | the test command: sign-off of sources, benches, coverage and mutants at both levels, the top bench with the RTL's assertions and a planted fault they must stop, the reference model, the four-state reset check, the tile flow through global placement with its gates, and `signoff --early` at both levels |
+| `bash .ci/run` (`make ci`) | the test command: sign-off of sources, benches, coverage and mutants at both levels and on release 1.1's patched copies, the release 1.1 bench's planted faults and the ECO's SPEF filter, the top bench with the RTL's assertions and a planted fault they must stop, the reference model, the four-state reset check, the tile flow through global placement with its gates, and `signoff --early` at both levels |
 | `make tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract` | the tile flow, stage by stage, into `build/cpe_tile/`, ending with its LEF and one Liberty view a corner |
 | `make top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-2 top-final top-bumps` | the top flow into `build/cpe/`, reading the tile's abstract, with two rounds of timing and routing ECO on the routed database (eight threads), and the bump feed points for sign-off's IR drop |
-| `make top-abstract-views`, `make views` | the top's LEF and Liberty views, and every hand-off view of both levels in `build/views/`, with the standalone constraints of each level, mode and corner (`make handoff-sdc`) |
-| `make integration-notes TOP_RUN=... TILE_RUN=...` | writes `doc/integration.rst` from `scripts/integration_notes.rst.in` and the build's sign-off reports, views and own checks |
+| `make top-abstract-views`, `make views`, `make views-1.0` | the top's LEF and Liberty views; every hand-off view of release 1.1 (the ECO's top, `build/cpe_eco1/`, and the tile) in `build/views/`, or of release 1.0 (the released top) in `build/views-1.0/`, with the standalone constraints of each level, mode and corner (`make handoff-sdc`, `make handoff-sdc-1.0`) and header comments that name no folder of the machine (`make check-view-headers`, `check-view-headers-bad`) |
+| `make integration-notes TOP_RUN=... TILE_RUN=... [ECO_RUN=...]` | writes `doc/integration.rst` from `scripts/integration_notes.rst.in` and the build's sign-off reports, views and own checks, for release 1.0, or for release 1.1 with `ECO_RUN` |
+| `make eco1-src`, `eco1-bench`, `eco1-bench-netlist`, `eco1-bench-bad` | release 1.1: `eco/rtl.patch` and `eco/tb.patch` applied to copies under `build/cpe_eco1/`, the bench on the patched RTL and on the ECO's netlist, and the bench's planted faults |
+| `make eco1-synth eco1-netlist eco1-layout eco1-final eco1-abstract-views` | release 1.1: the patched RTL through the released top synthesis, the netlist patch cut from it, the layout ECO on the released `build/cpe/6_final.odb` (`flow/scripts/eco1_layout.tcl`), the released flow's finish and GDS steps on its result, and its views |
+| `make checks-eco1` | the own checks on the ECO's layout: scan shift through all 18 chains, the four-state check, flat timing in func and shift at SS and FF, clocks and the floorplan rules |
 | `make check-lef`, `make check-handoff-sdc` | the abstracts' pins and obstruction rules, and each standalone constraint file timed against the project's own |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `cpe_tile` (beside the top's flow) and `cpe`, the project's own checks (four at a time) beside the views; a failed level or check does not stop the others. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run, as a release run does |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on `cpe_tile` (beside the top's flow), `cpe` (release 1.0) and `cpe_eco1` (release 1.1, beside `cpe`'s sign-off), the project's own checks on both top layouts (four at a time) beside the views of release 1.1; a failed level or check does not stop the others. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run, as a release run does |
 | `build/stamps/` | each flow stage and sign-off run is keyed by the content of what it reads (`scripts/stage.sh`); a stage that passed is kept while its key holds, so `make signoff` started again after an interruption goes on from the first stage that had not passed. `rm -rf build/stamps` makes every stage run again |
 | `make checks`, `make checks-bad` | the project's own checks, and the same checks on planted faults, which must fail |
 | `make check-scan-top`, `check-clocks-top`, `check-top-final`, `check-flat-timing`, `check-xcheck-netlist`, `check-regfile` | scan shift through all 18 chains (Verilator), clock insertion, spread and SLVT share, the floorplan rules on the final layout, flat timing of both levels' netlists and parasitics, the four-state reset check on the final netlists, and the register file's share of the tile |
@@ -69,10 +74,11 @@ The tools the project needs are those of the machine image: the `signoff` comman
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbenches of both levels, the reference package, the four-state and scan benches |
+| `eco/` | release 1.1's RTL and testbench patches and its bench targets |
 | `model/` | the bit-exact reference model and its vector generator |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow configuration and the project's Tcl hooks (floorplan, pins, power grid, scan, clock tree, repair) |
-| `signoff/` | sign-off configurations, locked limits and the list of open items (`pending`) |
+| `signoff/` | sign-off configurations (`cpe_tile`, `cpe` for release 1.0, `cpe_eco1` for release 1.1, with the bump sites they share), locked limits and the list of open items (`pending`) |
 | `scripts/` | the project's own checks and CI |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records and layout pictures |
@@ -80,16 +86,22 @@ The tools the project needs are those of the machine image: the `signoff` comman
 
 ## Closed and open
 
-Closed: the specification, interface description and review table; the reference model; the RTL of both levels at full size, frozen at commit 3014494, with no change since; both benches with their figures; mutants and coverage at both levels; the tile through sign-off (SIGNOFF PASS, t5); the top from synthesis to GDS with its ECO stage in `make signoff`, and a whole sign-off run of p6 in which DRC, LVS, IR drop, power, crossings, clocks, routing, equivalence, gate simulation and the constraints pass; the top's tile clock distribution by hubs and legs, gate clones, port buffers on every scan_out, the keep-out halo and the tile abstract's own DESIGNRULEWIDTH (`runs/top_closure.rst`); the project's own checks on p6's final layout: scan shift through all 18 chains, the four-state reset check, the register file share (19.5%), clock insertion, means and SLVT share, and the floorplan rules pass, each seen to fail on a planted fault; the register-file report, the integration notes, and every hand-off view of both levels from `make views` on p6 and t5, with standalone constraints for each level, mode and corner (SS, TT and FF since commit b16896a) that `make check-handoff-sdc` times equal to the project's own (12 of 12 on p6 and t5, written to a scratch folder; `build/views` holds p6's SS and FF files); `runs/signoff.csv` from p6's whole run (`--record`), its top rows renewed from p9b; the top's setup, hold, slew and port skew misses of p6 to p8, closed in p9b by port register taps on the register tree, the constraints read again at global route, slew buffers taken from the timer's limit check, and a second ECO round (`runs/top_closure.rst`); on p9b's final layout `make check-top-final`, `check-scan-top`, `check-xcheck-netlist` and `check-lef` pass; CI (10 of 10 on commit c75d367 in a clean clone with an empty HOME, 21 min).
-
-Closed since p9b, each shown on run p10c's final layout (the flow's scripts on p10's detailed route, taken through the rest of `make signoff` by hand): the tile and top register clock means (-18.2 ps at SS, +8.6 ps at FF, where p9b read -34.0 at SS), by the ECO's BUFx16f ahead of the tile tree where the extracted SS gap lies below -25 ps (commit d706bb6); flat timing in func and shift at SS and FF (func hold at FF +0.6 ps, p9b -1.7), by the collector's 20 ps hold margin (commit e052d76); the keep-out's router marker (p10: one M2 Metal Spacing marker that 46 route passes and 12 ECO passes kept), by 72 nm track margins beside the obstruction on M1 to M5 (commit cb8ddf0): both ECO rounds of p10c and r1's detailed route ended with no marker, and the floorplan rules pass. The one slew pin of p10c's sign-off (`_30588_/A1`, 0.385 ns at the end of a 240 um net that both ECO rounds buffered beside its driver) is closed by a slew buffer halfway to the loads where every load is over 80 um away (commit a0d2fa5): r1's first ECO round placed three that way, and r1's sign-off passed electrical. Every own check passed on p10c: scan shift through all 18 chains, the four-state checks, the register file share, clocks and SLVT share, the floorplan rules, flat timing and the abstracts' pins.
-
-Closed by the release run r2 (commits e57eaa9 and c75d367): the tile clock distribution's detour. r1's global route took its south-west leg to tiles 4 and 5 by the channel north of them, which cost flat hold at FF into tile 5 (-15.6 ps); a probe showed the detour appears as soon as pin access has run. Each leg buffer now drives a column buffer for each of its two columns, beside the tile edge with the clock pins, so that every tree wire runs straight along a channel or beside a column, and the global-route stage stops where a tile tree load lies on guides over 1.25 times its direct distance and 10 um (`make check-tile-clock-guides`; it fails on r1's global route and on its planted detour). In r2 every tile tree load passed that check, and the whole `make signoff` passed: both levels signed off, flat timing met in func and shift at SS and FF, and every other own check, view and standalone constraint file passed: `make views` built every hand-off view of both levels from r2's layouts and sign-off parasitics, `make check-handoff-sdc` timed all 12 standalone constraint files equal to the project's (`cpe_func.sdc`: setup 20.032 ps at SS; `cpe_func_fast.sdc`: hold 1.037 ps at FF), and `doc/integration.rst` is written by `make integration-notes TOP_RUN=r2 TILE_RUN=r2` from r2's build (the tile's layout there is r1's, kept by its stage keys, and equals t5's; its sign-off ran again in r2).
+Closed, as the design stands:
+- Specification, interface description (with `BYPASSED` and its cycle rule for release 1.1), design review table (rows E1 to E3 for release 1.1) and the bit-exact reference model.
+- RTL of both levels at full size, frozen for release 1.0 at commit 3014494; release 1.1's change is `eco/rtl.patch` (commit 91bcaff), applied to a copy by `make eco1-src`.
+- Benches: the top bench on RTL gives 799.0 clusters per 1000 cycles (780.6 on a random class mix) and 112 cycles of latency (sign-off p6; d1 gives the same); mutants and coverage pass at both levels (table above). Release 1.1's bench (`eco/tb.patch`, commit e71f368) passes 11 of 11 runs on the patched RTL with the same throughput and latency, mutants 30 of 30 and 20 of 20, lines 100% and branches 99.35% (sign-off `--only lock,design,bench,coverage,mutants` on a working copy at e71f368), and its planted faults fail (`make eco1-bench-bad`).
+- Release 1.0 at both levels: SIGNOFF PASS on `cpe_tile` and `cpe` with every own check in the release run r2 (commit c75d367), again from an empty build folder in r3 (commit a66b590, also `--release` on `cpe`) and in d1 (commit 1a9bff5), each with r2's figures: top setup +20.032 ps at SS, hold +1.037 ps at FF, shift +42.148 and +1.472 ps, IR drop 1.515%, 148.95 mW; tile setup +17.599 ps, hold +4.334 ps (`runs/top_closure.rst`, `runs/release_1_1.rst`). How the top closed, from p6 to r2, is told in `runs/index.rst` and `runs/top_closure.rst`.
+- Release 1.0's hand-off views: `make views-1.0` builds them from d1's layouts and sign-off parasitics with header comments that name no folder of the machine (`make check-view-headers-1.0` passes on 30 views, and `check-view-headers-bad` fails on its planted paths). `doc/integration.rst` is written by `make integration-notes TOP_RUN=d1 TILE_RUN=d1` from d1's build, whose figures equal r2's.
+- Release 1.1's netlist patch (`make eco1-netlist`, commit 4c915c4): 147 cells, 17 rewired pins, no released cell removed; the released netlist with the patch compares equal to the patched synthesis on 13,183 signals.
+- CI, with the release 1.1 steps (commit 55683f0).
 
 Open, each with its figure and cause:
-- Each ECO round runs the whole router again: r2's rounds took 26 and 27 minutes in the router for 202 and 10 nets (p10c's 55 and 50 minutes for 2,007 and 9). A clean `make signoff` from an empty build folder takes 5 h 44 min on the 15-core machine (r3).
-- Tile clock pin spread 23.0 ps at SS and 18.4 ps at FF against the 20 ps aim (r2; p10c 24.0 and 28.1 ps, r1 72.3 ps at SS): the south hub's tiles lie within 6.6 ps, and the north hub's outer columns (tiles 8, 11, 12, 15) see the clock about 10 ps before its inner ones; not traced further.
+- Release 1.1 is not declared. The layout ECO (`make eco1-layout`) was run three times on d1's released top (`runs/release_1_1.rst`): e1 closed at setup -85.0 ps (a read select placed 61 um from its register) and was not signed off; e2 closed at +13.4 ps setup and +0.3 ps hold on the flow's constraints with 162 cells added, none moved and 209 nets routed again, and its sign-off passed slack, clocks, electrical, frozen and bench but failed structure, equiv, constrained and gate simulation on two loops that the script made (fixed in commit 0a57f5f); e3, with that fix, is the ECO to sign off. The release run of 1.1 (one `make signoff SIGNOFF_ARGS=--record` from an empty build folder, `signoff run --release` on each level) has not been made.
+- `runs/signoff.csv` has no row of `cpe_eco1`: it is written by the release run's `--record`.
+- Each top ECO round of release 1.0 runs the whole router again: r2's rounds took 26 and 27 minutes in the router for 202 and 10 nets. The release 1.1 ECO's detailed route of about 200 nets takes 49 to 56 minutes at six threads (e1, e2). A clean `make signoff` of release 1.0 takes 5 h 44 min on the 15-core machine (r3).
+- Tile clock pin spread 23.0 ps at SS and 18.4 ps at FF against the 20 ps aim (r2): the north hub's outer columns (tiles 8, 11, 12, 15) see the clock about 10 ps before its inner ones; not traced further.
 - Run p9c fed the late branch of the register tree anew instead of tapping its port registers, met timing after its ECO (+23.8 ps, +5.7 ps), and stopped with 769 router markers in the ECO's reroute (clustered on M3 near x = 98 um); not traced.
-- The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns), t7 (with the slew repair aimed at 80%) was stopped, and the tile flow is back at t5's. The tile's hold margin is 4.3 ps.
+- The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns); the tile flow is at t5's. The tile's hold margin is 4.3 ps.
 - Hold margins are thin: sign-off hold +1.04 ps at FF, flat hold at FF +1.5 ps in func and +5.6 ps in shift (r2).
-- The ECO's balance rule for the tile tree (a BUFx16f ahead of it where the extracted tile registers lie more than 25 ps before the top's at SS) read -24.8 ps in r2's first round and -25.3 ps in its second, so the second round added the buffer; the means came out at -5.7 ps at SS and +10.8 ps at FF, but a threshold that a round's own repair can cross is fragile.
+- The top ECO's balance rule for the tile tree (a BUFx16f ahead of it where the extracted tile registers lie more than 25 ps before the top's at SS) read -24.8 ps in r2's first round and -25.3 ps in its second, so the second round added the buffer; a threshold that a round's own repair can cross is fragile.
+- The release 1.1 ECO's new clock leaves load their branches: the sibling sinks arrive up to 9.0 ps later at SS than before the ECO (e2), which the ECO's repair and sign-off then judge; the leaf is sized to its siblings, not the branch re-balanced.
