@@ -326,6 +326,16 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0 after the ECO's detailed route
      - 162 cells added
      - :doc:`release_1_1`
+   * - e3
+     - cpe_eco1, layout ECO of 0a57f5f on d1's top
+     - final; sign-off passes 30 groups and fails only record (no row of cpe_eco1 in runs/signoff.csv); every own check of make checks-eco1 passes
+     - +12.4 (sign-off)
+     - 0
+     - +0.74 at FF (sign-off)
+     - 0
+     - 0; DRC passes
+     - 4,581.3 (sign-off), 170 cells added
+     - :doc:`release_1_1`
 
 Release 1.0: how it closed
 --------------------------

@@ -51,3 +51,93 @@ e2 ran the script of commit d88aaab (the changes above) on d1's released top, at
 - 162 logic and clock cells added, no released cell moved or removed; 209 nets routed again, 47 of them with released wires, 0 router markers; detailed route 2,945 s.
 
 ``signoff run signoff/cpe_eco1.toml`` on e2 (in a scratch checkout whose build folder holds d1's tile and top and e2's ECO) passed lock, size, design, parasitics, electrical, slack (36 of 36), corners, placement, crossings, frozen (pins, outline and placement unchanged), grid, bench, clocks, sdc, exceptions and macros, and failed structure, equiv, constrained and gatesim on one fault of the script: two of the patch's own buffers (``eco1_cone_21343`` on ``u_collector.word_valid`` and ``eco1_cone_26972`` on ``u_reset.logic_reset_n``) had their input moved onto their own output. The step that lets a new pin take the nearest net of a released buffer tree counted the new buffer itself as part of that tree. The equivalence check then found the 17 new registers' next states different, and the gate simulation read ``BYPASSED`` far off in every bench run that counts. The script now follows no new cell when it walks a buffer tree, and stops (FLW-1043) if any new cell reads its own output.
+
+ECO run e3
+----------
+
+e3 ran the script of commit 0a57f5f on d1's released top, at six threads: 1 h 3 min for the layout stage (detailed route 3,416 s, on a machine shared with other runs) and a few minutes for the final stage. No new cell reads its own output now; 22 pins of new cells moved to the nearest net of a released buffer tree (23 in e2, one of them the loop).
+
+.. image:: cpe_eco1_routed_e3.png
+   :width: 640
+   :alt: routed top of ECO run e3 with the ECO's new cells ringed in red: the read selects beside the bridge's response registers at the south of the spine, the counter north of the SRAMs, the event register beside the collector
+
+Its own figures: setup +12.4 ps at SS and hold +0.3 ps at FF on the flow's constraints, extracted; 170 logic and clock cells added (the patch's 147, two clock leaves and 21 hold buffers ahead of 20 pins), no released cell moved, resized or removed, fill taken out and placed again (153,776 cells before, 153,784 after); 227 nets routed again, 57 of them with released wires, 0 router markers; chain 16 from 5,125 to 5,142 flops. The leaves: ``eco1_clock_leaf_0`` (BUFx12, on ``clknet_5_26__leaf_clk_regs``) puts the event register at 559.4 ps at SS and 317.3 ps at FF, its 201 sibling sinks at 558.1 and 315.0 ps (553.7 and 312.9 ps before); ``eco1_clock_leaf_1`` (BUFx5, on ``clknet_5_13__leaf_clk_regs``) puts the counter at 588.4 and 333.6 ps, its 152 sibling sinks at 585.0 and 334.7 ps (578.2 and 330.7 ps before).
+
+The own checks on e3's layout (``make checks-eco1`` in the scratch checkout, with sign-off's parasitics of e3) all passed:
+
+::
+
+   SCAN netlist chain 16 length 5142 polarity non-inverting
+   SCAN bench chain 16 length 5142 polarity non-inverting
+   SCAN PASS
+   XCHECK PASS
+   FLAT func slow: worst setup slack 12.4 ps, worst hold slack 23.9 ps
+   FLAT shift slow: worst setup slack 12.4 ps, worst hold slack 27.9 ps
+   FLAT func fast: worst setup slack 204.3 ps, worst hold slack 1.2 ps
+   FLAT shift fast: worst setup slack 460.9 ps, worst hold slack 5.6 ps
+   CLOCKS PASS mean_gap: tile registers 568.4 ps against the top's 581.5 ps, -13.2 ps (at most 30 ps either way)
+   CLOCKS PASS mean_gap: tile registers 386.6 ps against the top's 381.1 ps, +5.5 ps (at most 30 ps either way)
+   PASS chain 16                     5142 flops, ends at scan_out[16] after u_loader.g_row\[1\].row_addr\[1\]$_DFF_P_
+   PASS chains hold every scan flop  5226 of 5226
+
+with every floorplan rule of ``check_top_floorplan.tcl`` on the ECO's database (keep-out, pins, layers). Against d1 (release 1.0), the top's register tree reads 7.4 ps later at SS on average (574.1 to 581.5 ps; min 501.8 to 511.9, max 673.7 to 680.9) and 5.2 ps later at FF. Sign-off's SS extraction of the two layouts differs on 460 nets where the ECO routed 227: the detailed router also rerouted released nets beside the changed ones, among them ``net11469`` of the ``clk`` trunk ahead of the register tree's root (11.7 to 15.9 fF), ``delaynet_5_clk`` and ``delaynet_6_clk``. That is the common shift of the tree; the script keeps no released wire fixed, and the router moves what it needs to clear its markers.
+
+The worst setup path at SS is now the read return, a ``set_max_delay`` path from ``u_bridge.access_address[0]`` (on ``pclk``) through the released read multiplexer and the read select ``eco1_select_067`` (AO21x2, 30 ps) to ``u_bridge.response_data[12]``: +12.4 ps in sign-off's report, where d1 read +42.1 ps on the same path (d1's worst, +20.0 ps, lies elsewhere). The select is the one gate that the ECO puts on each of the 17 released read paths.
+
+``make eco1-bench-netlist`` on e3's final netlist (``build/cpe_eco1/6_final.v``) passed its three runs: ``bypass_timing`` (E1's back-to-back words and pauses, E3's reads around a word's entry), ``bypass_count`` and ``bypass_saturation`` (23.0 s).
+
+``signoff run signoff/cpe_eco1.toml`` on e3 (scratch checkout, build folder with d1's tile and top and e3's ECO; 56 minutes, most of it DRC) ended::
+
+   PASS  drc          3 of 3 items passed, 3112 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cpe_eco1: run once with --record, and commit it
+   SIGNOFF FAIL cpe_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Every group but ``record`` passed, among them structure, equiv and rtl (the final netlist against the patched synthesis and the patched RTL), gatesim (22 of 22), frozen (pins, outline and placement of the released database unchanged), slack, clocks, electrical, routing, lvs, ir and drc. ``record`` has no row of ``cpe_eco1`` to compare with until a run with ``--record`` writes one; that is the release run's. e3 is therefore not signed off.
+
+Release 1.0 (d1) against release 1.1 (e3), from sign-off's reports unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (d1)
+     - 1.1 (e3)
+   * - Placed top cells (sign-off)
+     - 31,631
+     - 31,801
+   * - Top cell area (sign-off)
+     - 4,561.97 um2
+     - 4,581.34 um2
+   * - Setup at SS, func and shift
+     - +20.032 and +42.148 ps
+     - +12.383 and +12.383 ps
+   * - Hold at FF, func and shift
+     - +1.037 and +1.472 ps
+     - +0.743 and +1.456 ps
+   * - Flat timing (own check): func setup at SS, hold at FF
+     - +20.0 and +1.5 ps
+     - +12.4 and +1.2 ps
+   * - Chain 16
+     - 5,125 flops
+     - 5,142 flops
+   * - Cells added, resized, removed, moved (sign-off's frozen figures)
+     - 
+     - 170, 0, 0, 0 (goals: added at most 300, moved 0)
+   * - Nets routed again
+     - 
+     - 227 by the script; sign-off counts 291 (goal at most 500)
+   * - Wire length
+     - 623,056 um
+     - 626,133 um
+   * - IR drop, power at TT
+     - 1.515%, 148.95 mW
+     - 1.515%, 148.97 mW
+   * - Stage time
+     - release 1.0's top ECO rounds in r2: 26 and 27 minutes in the router
+     - layout ECO 1 h 3 min, 57 minutes of it in detailed route, at six threads on a shared machine
+
+The ECO's stage time is no better than a whole-die ECO round of release 1.0: the detailed router works on the whole die however few nets it routes anew.

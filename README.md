@@ -96,7 +96,8 @@ Closed, as the design stands:
 - CI, with the release 1.1 steps (commit 55683f0).
 
 Open, each with its figure and cause:
-- Release 1.1 is not declared. The layout ECO (`make eco1-layout`) was run three times on d1's released top (`runs/release_1_1.rst`): e1 closed at setup -85.0 ps (a read select placed 61 um from its register) and was not signed off; e2 closed at +13.4 ps setup and +0.3 ps hold on the flow's constraints with 162 cells added, none moved and 209 nets routed again, and its sign-off passed slack, clocks, electrical, frozen and bench but failed structure, equiv, constrained and gate simulation on two loops that the script made (fixed in commit 0a57f5f); e3, with that fix, is the ECO to sign off. The release run of 1.1 (one `make signoff SIGNOFF_ARGS=--record` from an empty build folder, `signoff run --release` on each level) has not been made.
+- Release 1.1 is not declared. The layout ECO (`make eco1-layout`) was run three times on d1's released top (`runs/release_1_1.rst`): e1 closed at setup -85.0 ps (a read select placed 61 um from its register) and was not signed off; e2's sign-off failed structure, equiv, constrained and gate simulation on two loops that the script made (fixed in commit 0a57f5f); e3, at that commit, added 170 cells (goal at most 300), moved none (goal 0) and routed 227 nets again, and on it `signoff run signoff/cpe_eco1.toml` passed 30 groups, DRC, frozen, equiv and gate simulation among them (setup +12.4 ps at SS, hold +0.74 ps at FF), and failed only `record`, since `runs/signoff.csv` has no row of `cpe_eco1` until a run with `--record` writes one; the own checks of `make checks-eco1` all passed (flat func setup +12.4 ps at SS, hold +1.2 ps at FF; chain 16 of 5,142 flops shifted; clock means -13.2 ps at SS and +5.5 ps at FF). The release run of 1.1 (r5: one `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit 2da1089, whose flow and ECO scripts are e3's) was started and had not ended; `signoff run --release` on each level has not been made.
+- Release 1.1 costs release 1.0's timing margin on the read return: the read select adds 30 ps to each of the 17 read paths into the bridge's response registers, and the worst setup path at SS is now `u_bridge.access_address[0]` to `u_bridge.response_data[12]`, +12.4 ps (d1: +42.1 ps on that path, +20.0 ps worst). The ECO's detailed route also reroutes about 230 released nets next to the changed ones, among them the `clk` trunk net ahead of the register tree (11.7 to 15.9 fF at SS), so that the top's registers see the clock 7.4 ps later at SS and 5.2 ps later at FF than in d1 (e3).
 - `runs/signoff.csv` has no row of `cpe_eco1`: it is written by the release run's `--record`.
 - Each top ECO round of release 1.0 runs the whole router again: r2's rounds took 26 and 27 minutes in the router for 202 and 10 nets. The release 1.1 ECO's detailed route of about 200 nets takes 49 to 56 minutes at six threads (e1, e2). A clean `make signoff` of release 1.0 takes 5 h 44 min on the 15-core machine (r3).
 - Tile clock pin spread 23.0 ps at SS and 18.4 ps at FF against the 20 ps aim (r2): the north hub's outer columns (tiles 8, 11, 12, 15) see the clock about 10 ps before its inner ones; not traced further.
@@ -104,4 +105,4 @@ Open, each with its figure and cause:
 - The tile's scan_out port buffer is still added by its ECO rather than by its stitch script: t6 moved it into the stitch script and failed sign-off's electrical on the scan enable's slew (0.339 ns); the tile flow is at t5's. The tile's hold margin is 4.3 ps.
 - Hold margins are thin: sign-off hold +1.04 ps at FF, flat hold at FF +1.5 ps in func and +5.6 ps in shift (r2).
 - The top ECO's balance rule for the tile tree (a BUFx16f ahead of it where the extracted tile registers lie more than 25 ps before the top's at SS) read -24.8 ps in r2's first round and -25.3 ps in its second, so the second round added the buffer; a threshold that a round's own repair can cross is fragile.
-- The release 1.1 ECO's new clock leaves load their branches: the sibling sinks arrive up to 9.0 ps later at SS than before the ECO (e2), which the ECO's repair and sign-off then judge; the leaf is sized to its siblings, not the branch re-balanced.
+- The release 1.1 ECO's new clock leaves load their branches: the sibling sinks arrive up to 6.8 ps later at SS than before the ECO (e3; 9.0 ps in e2); the leaf is sized to its siblings, and the branch is not balanced again.
