@@ -342,7 +342,11 @@ def main():
     f['tile_hold'] = f"{lf['hold_slack_ns'] * 1000:+.1f}"
     windows = note(top, 'drc', r'ran on (\d+) of the die\'s (\d+) windows', top_path)
     f['drc_windows'], f['drc_all_windows'] = windows.groups()
-    failed = [name for name, check in top['checks'].items() if check['status'] == 'fail']
+    # A check that could not judge (error) has not passed either
+    failed = [name for name, check in top['checks'].items() if check['status'] in ('fail', 'error')]
+    unknown = {check['status'] for check in top['checks'].values()} - {'pass', 'fail', 'error', 'n/a'}
+    if unknown:
+        fail(f'check states {sorted(unknown)} in {top_path} are not known to this script')
     f['top_failed'] = ', '.join(f'``{name}``' for name in failed) if failed else 'none'
 
     # Pins, from the abstracts
