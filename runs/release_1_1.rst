@@ -141,3 +141,8 @@ Release 1.0 (d1) against release 1.1 (e3), from sign-off's reports unless named:
      - layout ECO 1 h 3 min, 57 minutes of it in detailed route, at six threads on a shared machine
 
 The ECO's stage time is no better than a whole-die ECO round of release 1.0: the detailed router works on the whole die however few nets it routes anew.
+
+Hand-off views
+--------------
+
+In the same scratch checkout, ``make views`` (release 1.1: the ECO's top views written by ``make eco1-abstract-views``, one OpenROAD session a corner, with e3's sign-off parasitics and d1's tile) and ``make check-handoff-sdc`` passed: all 12 standalone constraint files time as the project's own (``cpe_func.sdc``: setup 12.383 ps at SS; ``cpe_func_fast.sdc``: hold 0.743 ps at FF), and ``make check-lef`` passed on both abstracts. ``make check-view-headers`` passed on 30 views once the copy was told that d1's checkout, where the tile's views had been written, is a build folder too (``HANDOFF_BUILD_PATHS``); before that it failed on the nine absolute paths in the tile's Liberty headers, as it must. ``make views-1.0`` and ``make check-handoff-sdc-1.0`` on d1's layouts passed the same way (12 of 12; ``cpe_func.sdc``: setup 20.032 ps, ``cpe_func_fast.sdc``: hold 1.037 ps). ``make integration-notes TOP_RUN=d1 TILE_RUN=d1 ECO_RUN=e3`` wrote release 1.1's notes from that build (not committed: release 1.1 is not declared).
