@@ -76,12 +76,12 @@ The plan was reviewed before the RTL was written, by working concrete cases thro
      - Release 1.1 plan: each new flop on the nearest leaf of the register tree. Beside the event register that is the collector word register's gated clock (open only on a grant): two bypassed words granted in cycles n and n+1, then a pause, and the second word is never counted while the counter adds one in every idle cycle.
      - serious
      - The 17 flops run on the free-running ``clk``. The ECO script traces each new register's clock to the port and stops unless it is ``clk`` through buffers alone, as in the patched netlist (``FLW-1019``), and the netlist patch stops on a new register clocked from a gate.
-     - ``bypass_timing``: 2, 4 and 2 bypassed words back to back, each group followed by a pause of up to 748 cycles with the count unchanged, on the patched RTL (``make eco1-bench``) and on a gate netlist (``make eco1-bench-netlist``, run on ECO run e3's final netlist with the saturation run: all three pass); ``make eco1-bench-bad`` fails on the event register clocked by the gate, ``make eco1-netlist-bad`` on a patched netlist with that clock
+     - ``bypass_timing``: 2, 4 and 2 bypassed words back to back, each group followed by a pause of up to 748 cycles with the count unchanged, on the patched RTL (``make eco1-bench``) and on a gate netlist (``make eco1-bench-netlist``, run on ECO run e3's final netlist with the saturation run: all three pass; and passed again on the release run r5's final netlist); ``make eco1-bench-bad`` fails on the event register clocked by the gate, ``make eco1-netlist-bad`` on a patched netlist with that clock
    * - E2
      - Release 1.1 plan: 16 new sinks (7.6 fF of pins plus wire) on a released leaf, with repair allowed on new nets only. Every released register on that leaf sees the clock later, and release 1.0 has +1.04 ps of hold at FF and 58.4 ps of clock slew at TT against 60 ps.
      - serious
      - Each group of new flops gets a leaf buffer of its own on the nearest ungated branch, sized so that its arrival matches the sibling leaves' sinks. Any endpoint whose hold slack falls below 10 ps and below its released value gets hold buffers, released paths included, judged with the changed nets' parasitics estimated rather than read from the released extraction.
-     - The ECO's sign-off (``cpe_eco1``) and ``make checks-eco1`` on its final layout; the run record gives the sibling leaves' arrivals before and after (ECO run e3: up to 6.8 ps later at SS; flat hold at FF +1.2 ps, clocks pass)
+     - The ECO's sign-off (``cpe_eco1``) and ``make checks-eco1`` on its final layout; the run record gives the sibling leaves' arrivals before and after (ECO run e3 and the release run r5, whose layouts are the same: up to 6.8 ps later at SS; in r5 the sign-off of cpe_eco1 passes with hold +0.743 ps at FF, and flat hold at FF is +1.2 ps, clocks pass)
    * - E3
      - The plan said a word counts as soon as it enters the FIFO. With the event registered once, a word offered in cycle c is counted at edge c+2, so a read carried out in cycle c+1 returns the old count.
      - moderate

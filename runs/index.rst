@@ -336,6 +336,16 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0; DRC passes
      - 4,581.3 (sign-off), 170 cells added
      - :doc:`release_1_1`
+   * - r5
+     - all three levels, ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder in a clean clone at 2da1089 (release 1.1's release run; stopped once by a session's end and resumed with the same command)
+     - SIGNOFF PASS on cpe_tile, cpe and cpe_eco1 (also with ``--release`` on each); every own check passes on both top layouts; about 7 h 10 min
+     - +12.4 for 1.1, +20.0 for 1.0 (sign-off)
+     - 0
+     - +0.74 at FF for 1.1, +1.04 for 1.0 (sign-off)
+     - 0
+     - 0; DRC passes
+     - 4,581.3 for 1.1, 4,562.0 for 1.0 (sign-off)
+     - :doc:`release_1_1`
 
 Release 1.0: how it closed
 --------------------------

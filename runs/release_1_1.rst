@@ -146,3 +146,61 @@ Hand-off views
 --------------
 
 In the same scratch checkout, ``make views`` (release 1.1: the ECO's top views written by ``make eco1-abstract-views``, one OpenROAD session a corner, with e3's sign-off parasitics and d1's tile) and ``make check-handoff-sdc`` passed: all 12 standalone constraint files time as the project's own (``cpe_func.sdc``: setup 12.383 ps at SS; ``cpe_func_fast.sdc``: hold 0.743 ps at FF), and ``make check-lef`` passed on both abstracts. ``make check-view-headers`` passed on 30 views once the copy was told that d1's checkout, where the tile's views had been written, is a build folder too (``HANDOFF_BUILD_PATHS``); before that it failed on the nine absolute paths in the tile's Liberty headers, as it must. ``make views-1.0`` and ``make check-handoff-sdc-1.0`` on d1's layouts passed the same way (12 of 12; ``cpe_func.sdc``: setup 20.032 ps, ``cpe_func_fast.sdc``: hold 1.037 ps). ``make integration-notes TOP_RUN=d1 TILE_RUN=d1 ECO_RUN=e3`` wrote release 1.1's notes from that build (not committed: release 1.1 is not declared).
+
+Release run r5
+--------------
+
+r5 is the release run of release 1.1: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone at commit 2da1089 (whose flow and ECO scripts are e3's), from an empty build folder, on the 15-core machine. It started at 16:25 UTC. The end of a working session stopped it in the top's first ECO round, after the tile flow, the tile's sign-off and the top from synthesis through detailed route had passed (the route stage ended at 20:34). The same command, in the same clone, resumed it at 21:18: the stages that had passed were kept by their keys (``stage top-route: inputs unchanged since it passed``), the first ECO round ran again from its start, and the run ended at 00:19 the next day with::
+
+   signoff levels: exit 0; own checks and views: exit 0
+   make signoff exit 0
+
+In all about 4 h 10 min before the stop and 3 h 1 min after the resume. The three sign-off runs of ``make signoff`` ended (with ``--record``, so that ``record`` writes the figures and compares nothing):
+
+::
+
+   PASS  drc          3 of 3 items passed, 972 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cpe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 2337 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cpe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  frozen       3 of 3 items passed, 98 s
+   PASS  gatesim      22 of 22 items passed, 435 s
+   PASS  drc          3 of 3 items passed, 2534 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cpe_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` is r5's: its rows of ``cpe_tile`` and ``cpe`` equal those it held before (r2's), and the 16 rows of ``cpe_eco1`` are new. Then, on the same build and each in a folder of its own (``--out``), ``signoff run --release`` on each level, which compares with those rows:
+
+::
+
+   SIGNOFF PASS cpe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cpe_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check of ``make signoff`` passed on both top layouts: on release 1.0's top, scan shift through all 18 chains (chain 16: 5,125 flops), the four-state check, flat timing (func at SS setup +20.0 ps, at FF hold +1.5 ps; shift at SS +42.1 ps, at FF hold +5.6 ps), clocks (means -5.7 ps at SS, +10.8 ps at FF; tile clock pins spread 23.0 ps at SS), the floorplan rules and the register file's share (19.5%); on the ECO's, ``make checks-eco1``:
+
+::
+
+   SCAN netlist chain 16 length 5142 polarity non-inverting
+   SCAN bench chain 16 length 5142 polarity non-inverting
+   SCAN PASS
+   XCHECK PASS
+   FLAT func slow: worst setup slack 12.4 ps, worst hold slack 23.9 ps
+   FLAT shift slow: worst setup slack 12.4 ps, worst hold slack 27.9 ps
+   FLAT func fast: worst setup slack 204.3 ps, worst hold slack 1.2 ps
+   FLAT shift fast: worst setup slack 460.9 ps, worst hold slack 5.6 ps
+   CLOCKS PASS mean_gap: tile registers 568.4 ps against the top's 581.5 ps, -13.2 ps (at most 30 ps either way)
+   CLOCKS PASS mean_gap: tile registers 386.6 ps against the top's 381.1 ps, +5.5 ps (at most 30 ps either way)
+   PASS chain 16                     5142 flops, ends at scan_out[16] after u_loader.g_row\[1\].row_addr\[1\]$_DFF_P_
+   PASS chains hold every scan flop  5226 of 5226
+
+The views of release 1.1 (``make views``: 18 views in ``build/views``, no header line with a folder of the machine), the 12 standalone constraint files (``cpe_func.sdc``: setup 12.383 ps at SS; ``cpe_func_fast.sdc``: hold 0.743 ps at FF, each as with the project's constraints) and both abstracts (``make check-lef``) passed in the same run.
+
+r5 reproduces the runs it was built to repeat. The tile's figures are t5's (setup +17.599 ps, hold +4.334 ps, 24,850 cells), the top's are r2's and d1's (setup +20.032 ps at SS, hold +1.037 ps at FF, shift +42.148 and +1.472 ps, 4,561.97 um2, 623,056 um of wire, 148.95 mW), and its final top netlist is byte for byte d1's. The ECO stage reported ``ECO: setup 12.4 ps, hold 0.3 ps, 170 cells added, 227 nets routed again, 0 markers``, and its netlist, DEF and cell report are byte for byte e3's, as is the picture that ``make eco1-image`` draws from its GDS (the picture of e3 above), so the figures and the before-and-after table of e3 are r5's too, and ``make eco1-bench-netlist`` passed its three runs on r5's final netlist as on e3's (``bypass_timing``, ``bypass_count``, ``bypass_saturation``); sign-off's ``cpe_eco1`` figures equal e3's (setup +12.383 ps at SS, hold +0.743 ps at FF, 4,581.34 um2, 626,133 um of wire, 148.97 mW; cells added 170, moved 0, nets routed again 291).
+
+Stage times in r5, from the keys' time stamps: the layout ECO (``make eco1-layout``) took 38 min 41 s, 33 min 25 s of it in detailed route, at six threads beside the top's sign-off (e3: 1 h 3 min beside other runs); release 1.0's top ECO rounds took 36 and 28 minutes as stages in the same run. ``make eco1-final`` took 4 min 50 s. The ECO is therefore about as long as one of release 1.0's ECO rounds, not shorter.
+
+``doc/integration.rst`` is written from r5's build by ``scripts/integration_notes.py`` of the current commit (``--top-run r5 --tile-run r5 --eco-run r5``), which differs from 2da1089's only in counting a sign-off check that ends in error as failed.
