@@ -203,4 +203,6 @@ r5 reproduces the runs it was built to repeat. The tile's figures are t5's (setu
 
 Stage times in r5, from the keys' time stamps: the layout ECO (``make eco1-layout``) took 38 min 41 s, 33 min 25 s of it in detailed route, at six threads beside the top's sign-off (e3: 1 h 3 min beside other runs); release 1.0's top ECO rounds took 36 and 28 minutes as stages in the same run. ``make eco1-final`` took 4 min 50 s. The ECO is therefore about as long as one of release 1.0's ECO rounds, not shorter.
 
+After the run, in the same clone, ``make views-1.0 check-handoff-sdc-1.0 check-view-headers-1.0`` built release 1.0's views from r5's released top (18 views), timed its 12 standalone constraint files as the project's own (``cpe_func.sdc``: setup 20.032 ps at SS; ``cpe_func_fast.sdc``: hold 1.037 ps at FF) and found no absolute path in the headers of 30 views.
+
 ``doc/integration.rst`` is written from r5's build by ``scripts/integration_notes.py`` of the current commit (``--top-run r5 --tile-run r5 --eco-run r5``), which differs from 2da1089's only in counting a sign-off check that ends in error as failed.

@@ -100,7 +100,7 @@ Closed, as the design stands:
 - Benches: the top bench on RTL gives 799.0 clusters per 1000 cycles (780.6 on a random class mix) and 112 cycles of latency (sign-off p6; d1 gives the same); mutants and coverage pass at both levels (table above). Release 1.1's bench (`eco/tb.patch`, commit e71f368) passes 11 of 11 runs on the patched RTL with the same throughput and latency, mutants 30 of 30 and 20 of 20, lines 100% and branches 99.35% (sign-off `--only lock,design,bench,coverage,mutants` on a working copy at e71f368), and its planted faults fail (`make eco1-bench-bad`).
 - Release 1.1: SIGNOFF PASS on `cpe_tile`, `cpe` and `cpe_eco1` and every own check on both top layouts in the release run r5 (commit 2da1089, from an empty build folder), and `signoff run --release` passes on each level (`runs/release_1_1.rst`). The ECO adds 170 cells, moves none and routes 227 nets again; its netlist and layout are byte for byte those of the ECO run e3 on d1's top, and its figures e3's: setup +12.383 ps at SS, hold +0.743 ps at FF, chain 16 of 5,142 flops, flat timing met in func and shift at SS and FF. The bench of release 1.1 passes on the ECO's final netlist (`make eco1-bench-netlist` on r5's).
 - Release 1.0 at both levels: SIGNOFF PASS on `cpe_tile` and `cpe` with every own check in the release run r2 (commit c75d367), again from an empty build folder in r3 (commit a66b590, also `--release` on `cpe`), in d1 (commit 1a9bff5) and in r5 (commit 2da1089, also `--release` on both levels), each with r2's figures: top setup +20.032 ps at SS, hold +1.037 ps at FF, shift +42.148 and +1.472 ps, IR drop 1.515%, 148.95 mW; tile setup +17.599 ps, hold +4.334 ps (`runs/top_closure.rst`, `runs/release_1_1.rst`). How the top closed, from p6 to r2, is told in `runs/index.rst` and `runs/top_closure.rst`.
-- Hand-off views: `make views` builds release 1.1's (the ECO's top and the tile) and passed in r5 with the 12 standalone constraint files and both abstracts; `make views-1.0` builds release 1.0's and passed on d1's layouts (`make check-view-headers-1.0` on 30 views; `check-view-headers-bad` fails on its planted paths). `doc/integration.rst` holds release 1.1's notes, written by `scripts/integration_notes.py --top-run r5 --tile-run r5 --eco-run r5` from r5's build.
+- Hand-off views: `make views` builds release 1.1's (the ECO's top and the tile) and passed in r5 with the 12 standalone constraint files and both abstracts; `make views-1.0` builds release 1.0's and passed on r5's released top (12 of 12 standalone constraint files, `make check-view-headers-1.0` on 30 views; `check-view-headers-bad` fails on its planted paths). `doc/integration.rst` holds release 1.1's notes, written by `scripts/integration_notes.py --top-run r5 --tile-run r5 --eco-run r5` from r5's build.
 - Release 1.1's netlist patch (`make eco1-netlist`, commit 4c915c4): 147 cells, 17 rewired pins, no released cell removed; the released netlist with the patch compares equal to the patched synthesis on 13,183 signals.
 - CI, with the release 1.1 steps (commit 55683f0).
 
