@@ -11,7 +11,9 @@ Port                                     Dir   Width Clock    Function
 ======================================== ===== ===== ======== ===================================================
 ``clk``                                  in    1              core clock, 1.0421 GHz (959.6 ps)
 ``rst_n``                                in    1     async    core reset, active low
-``pclk``                                 in    1              APB clock, 100 MHz, asynchronous to ``clk``
+``pclk``                                 in    1              APB clock, 100 MHz, asynchronous to ``clk``.
+                                                              It may stop between accesses, except while a reset
+                                                              is asserted.
 ``presetn``                              in    1     async    APB reset, active low
 ``clus0_valid``, ``clus1_valid``         in    1     clk      cluster beat offered
 ``clus0_data``, ``clus1_data``           in    64    clk      cluster beat
@@ -76,7 +78,7 @@ Each link is read as a sequence of clusters. Where a header is due:
 * a beat with marker 0 is discarded alone and counted in that link's ``MALFORMED`` register;
 * a header with a count of 0 or above 12 is discarded alone and counted in ``MALFORMED``. Pixel beats that the link sends after it arrive where a header is due and are discarded one by one in the same way.
 
-Where a pixel beat is due, bit 63 is not read, so a header in that place is taken as pixel data. A cluster whose class has no online tile (see ``TILE_CFG``) is discarded whole, header and pixel beats, and counted in that link's ``DROP`` register. Discarded beats are accepted at the link's usual rate.
+Where a pixel beat is due, bit 63 is not read, so a header in that place is taken as pixel data. A cluster whose class has no online tile (see ``TILE_CFG``) is discarded whole, header and pixel beats, and counted in that link's ``DROP`` register. Discarded beats are accepted at one beat a cycle.
 
 Position word
 -------------
@@ -106,7 +108,8 @@ Offset  Name         Access Fields
 ======= ============ ====== =========================================================================
 0x000   ID           RO     0x43504531
 0x004   STATUS       RO     bit 0: a load is running. bit 1: the last ``LOAD`` was refused.
-0x008   TILE_BUSY    RO     bit ``t``: tile ``t`` holds a cluster
+0x008   TILE_BUSY    RO     bit ``t``: tile ``t`` holds a cluster, from the cycle its header is sent
+                            to the tile until the collector has taken its position word
 0x010   WDATA_LO     RW     bits 31:0 of the weight word to commit
 0x014   WDATA_HI     RW     bits 63:32 of the weight word to commit
 0x018   WADDR        RW     bits 9:4: set (0 to 63), bits 3:0: word (0 to 15)
@@ -157,6 +160,10 @@ Requests                                             Outcome
 ``LOAD`` of an online or busy tile                   refused
 ``TILE_CFG`` class write to an online tile           class unchanged, online bit written, ``apb_pslverr`` = 1
 ``TILE_CFG`` online write to the tile being loaded   refused whole
+A link's header has more than one eligible tile      each link keeps one pointer over the sixteen tiles. The header goes
+                                                     to the first eligible tile above the tile that took that link's
+                                                     previous header, wrapping round, and to the lowest-numbered eligible
+                                                     tile after a core reset
 Both links send a header for the one eligible tile   the link that lost the previous such tie wins (link 0 after reset);
 in the same cycle                                    the other waits or goes to another eligible tile
 A link's cluster is being sent to a tile             that tile is reserved for the link from the header to the last beat,
@@ -173,7 +180,7 @@ Class has online tiles, none with a free slot        the link stalls until one f
 Throughput and order
 --------------------
 
-Each tile evaluates five clusters at a time, one in each of its lanes, and retires 5/98 clusters per cycle, so the sixteen tiles retire 80/98 = 0.816 clusters per cycle. The requirement is 0.65 clusters per cycle (650 per thousand cycles). The full rate holds when each link's classes follow the tile allocation within every 16 clusters: with four classes of four tiles, each run of 16 clusters on a link holds four of each class. Each link is served in order, so a head cluster whose class has no free slot stalls its link, and with independent random classes the rate falls. The testbench reports that rate without a target.
+Each tile evaluates five clusters at a time, one in each of its lanes, and retires 5/98 clusters per cycle, so the sixteen tiles alone could retire 80/98 = 0.816 clusters per cycle. The position link carries at most four words in five cycles, so the block retires at most 0.8 clusters per cycle. The requirement is 0.65 clusters per cycle (650 per thousand cycles). The full rate of 0.8 (800 per thousand cycles) holds when each link's classes follow the tile allocation within every 16 clusters: with four classes of four tiles, each run of 16 clusters on a link holds four of each class. Each link is served in order, so a head cluster whose class has no free slot stalls its link, and with independent random classes the rate falls. The testbench reports that rate without a target.
 
 Without contention the position word of a cluster leaves at most 114 cycles after its last beat is accepted (``pos_valid`` rises in cycle 114 or earlier, counting the accepting edge as 0).
 
@@ -186,7 +193,7 @@ Both resets are asserted low at the ports at any time and are synchronized insid
 Reset                   Effect
 ======================= ====================================================================================
 ``rst_n``, minimum      60 ns low, with ``clk`` and ``pclk`` running
-                        (58 core cycles and 6 APB cycles)
+                        (at least 62 core cycles and 6 APB cycles)
 ``rst_n`` asserted      within 3 core cycles ``clus0_ready``, ``clus1_ready`` and ``pos_valid`` are low, from
                         flops. The logic behind them is reset at least one cycle later, so no beat is
                         accepted or offered by logic in reset. All core state is cleared: tile weights,
@@ -196,7 +203,8 @@ Reset                   Effect
                         ready is high is accepted. The weight store keeps its content.
 ``presetn``, minimum    4 APB cycles low, with ``pclk`` running
 ``presetn`` asserted    only the bridge is reset. The links and the tiles run on. An access in progress is
-                        abandoned with ``apb_pready`` low.
+                        abandoned with ``apb_pready`` low. It may have been carried out, once, or not
+                        at all.
 ``presetn`` released    the first access may start in the first cycle after the release. It is held until
                         the crossing is idle, so it completes later than usual but correctly.
 ======================= ====================================================================================
@@ -207,6 +215,7 @@ APB across a core reset
 Every access travels to the core domain over a four-phase request and acknowledge. The bridge sees the core's reset state through a synchronizer and acts as follows:
 
 * While the core reset state is asserted, an access raises no request and completes with ``apb_pslverr`` = 1 and no effect.
+* The release of ``rst_n`` reaches the bridge through the core synchronizer and the reset stages (at most five ``clk`` edges) and then the bridge's two-flop synchronizer on ``pclk``, so an access whose ``apb_psel`` rises before the second rising edge of ``pclk`` after ``rst_n`` rises can still end with ``apb_pslverr`` = 1 and no effect, depending on the phase of the clocks. Every later access completes normally.
 * An access whose acknowledge arrives completes normally: a read returns the register's value, a write has taken effect.
 * An access whose request is pending when the core reset state appears completes with ``apb_pslverr`` = 1. A register write then has no visible effect, because the reset clears the register or the write never happened. A ``WCOMMIT`` may already have written the weight store, which the reset does not clear.
 * After a core reset the core side acts on a request only after it has seen the request low, so a request raised before the reset is never carried out after it.

@@ -122,7 +122,7 @@ The top sends a tile only well-formed clusters whose class matches the tile's, o
 
 The decoder reads the header and the projection builder adds each pixel's charge to its raw row bin and raw column bin as the pixel beats arrive. In the cycle after the last beat the features are selected and saturated, the bypass decision is made, and the cluster takes one of four slots. A slot moves to a lane's second feature register as soon as one is free, which frees the slot and sends a credit. A bypassed cluster goes from its slot to the output stage directly.
 
-The tile has five lanes (``LANES`` = 5). At the first synthesis four lanes gave 20,005 placed cells (taps included) and five an estimated 23,000 from the size of one lane, against the planned 22,000, so five is the nearer count, and it also leaves margin on throughput: 16 tiles of five lanes retire 80/98 = 0.816 clusters per cycle against the 0.65 required. A lane evaluates one cluster at a time with one INT8 multiply-accumulate. Each hidden neuron takes 14 cycles (bias load, twelve products, activation) and each output 7 (bias load, six products), 98 cycles per cluster. A read of the weight register file goes from the lane's address register to its operand register in one cycle. The operand register feeds a product register, and the 20-bit accumulator loop closes in one cycle. Biases and shifts are at fixed entries and reach the lanes by direct wires, so the read ports serve only weights. A lane starts its next cluster in the cycle after it finishes, from its second feature register.
+The tile has five lanes (``LANES`` = 5). At the first synthesis four lanes gave 20,005 placed cells (taps included) and five an estimated 23,000 from the size of one lane, against the planned 22,000, so five is the nearer count, and it also leaves margin on throughput: the 16 tiles of five lanes alone could retire 80/98 = 0.816 clusters per cycle, above both the block's 0.8 (see "Top") and the 0.65 required. A lane evaluates one cluster at a time with one INT8 multiply-accumulate. Each hidden neuron takes 14 cycles (bias load, twelve products, activation) and each output 7 (bias load, six products), 98 cycles per cluster. A read of the weight register file goes from the lane's address register to its operand register in one cycle. The operand register feeds a product register, and the 20-bit accumulator loop closes in one cycle. Biases and shifts are at fixed entries and reach the lanes by direct wires, so the read ports serve only weights. A lane starts its next cluster in the cycle after it finishes, from its second feature register.
 
 Each lane writes its two corrections into its own result register, which holds them until the output stage has taken them. A lane stalls only when it finishes a cluster while that register is still full. The output stage takes one result a cycle from the lanes and the bypass path by round robin, adds the corrections to the center, clips, sets the flags and writes the position word into a result buffer of two words, whose head drives ``res_valid`` and ``res_data``.
 
@@ -176,11 +176,11 @@ its wiring. The other ports keep their functional delays in the shift mode.
 Top
 ~~~
 
-Each link has a port register and a FIFO of four beats. ``clusN_ready`` comes from a flop and falls while the FIFO still has room for the beats that can arrive during the registered-ready delay. The distributor reads the head beat of each FIFO, finds the online tiles configured for its class that hold a credit and are not reserved by the other link, picks one by round robin, and sends the whole cluster there through that tile's dispatch register. The two links can feed two different tiles in the same cycle. A tile reads ``cin_data`` only with ``cin_valid``, so each tile has one dispatch register for each link, which loads whenever the link's head beat could go to the tile (a tile of the header's class, or the tile reserved for the link's pixel beats). The send decision, which comes late out of the round robin, is registered once for each tile and selects between the two registers on the way to the tile's pins. It never reaches the 64 data inputs, which at global route missed setup by 55 ps through its fan-out. The dispatch registers take the free clock. A clock gate would sit a subtree ahead of 64 flops spread between the spine and the tile, and its enable could not settle in time. Clock gates elsewhere at the top open on flops through a few gates, and late signals only select data. The FIFOs of the ingress and egress follow the same rule. A spare entry's gate opens for every beat offered at the write pointer, because that entry is free unless it is read in the same cycle, and the head register's gate opens whenever a beat could refill it, with the late pop (from the distributor, or ``pos_ready`` at the egress) selecting between the refill and the held beat.
+Each link has a port register and a FIFO of four beats. ``clusN_ready`` comes from a flop and falls while the FIFO still has room for the beats that can arrive during the registered-ready delay. The distributor reads the head beat of each FIFO, finds the online tiles configured for its class that hold a credit and are not reserved by the other link, picks one by round robin with one pointer for each link, and sends the whole cluster there through that tile's dispatch register. The two links can feed two different tiles in the same cycle. A tile reads ``cin_data`` only with ``cin_valid``, so each tile has one dispatch register for each link, which loads whenever the link's head beat could go to the tile (a tile of the header's class, or the tile reserved for the link's pixel beats). The send decision, which comes late out of the round robin, is registered once for each tile and selects between the two registers on the way to the tile's pins. It never reaches the 64 data inputs, which at global route missed setup by 55 ps through its fan-out. The dispatch registers take the free clock. A clock gate would sit a subtree ahead of 64 flops spread between the spine and the tile, and its enable could not settle in time. Clock gates elsewhere at the top open on flops through a few gates, and late signals only select data. The FIFOs of the ingress and egress follow the same rule. A spare entry's gate opens for every beat offered at the write pointer, because that entry is free unless it is read in the same cycle, and the head register's gate opens whenever a beat could refill it, with the late pop (from the distributor, or ``pos_ready`` at the egress) selecting between the refill and the held beat.
 
 The collector captures each tile's ``res_valid`` and ``res_data`` in a flop, grants one tile a cycle by round robin, registers the grant, and selects the granted word into the collector register in the next cycle, and answers with a one-cycle ``res_ack``. It does not grant a tile in the three cycles after a grant, because the acknowledge, its capture in the tile, the tile's result register and the top's capture of it take four flops: for three cycles after a grant the top still sees the tile's old word. A tile can still deliver one word every four cycles against the 5/98 that it produces.
 
-The egress FIFO of four words sits at the east edge. Its head register drives ``pos_valid`` and ``pos_data``, and ``pos_ready`` pops it through an input buffer alone, because a registered ``pos_ready`` would cap the egress at one word every two cycles. The collector holds a credit for each free FIFO entry, returned over a one-cycle wire when a word is popped.
+The egress FIFO of four words sits at the east edge. Its head register drives ``pos_valid`` and ``pos_data``, and ``pos_ready`` pops it through an input buffer alone, because a registered ``pos_ready`` would cap the egress at one word every two cycles. The collector holds a credit for each free FIFO entry, which the egress returns from a flop when a word is popped. A credit comes back five cycles after the grant that used it (grant register, collector register, egress head, pop, credit return flop), so four entries and this five-cycle loop carry at most four words in five cycles, and the block retires at most 0.8 clusters per cycle.
 
 The weight store holds four ``fakeram_256x64``. Each has its own clock gate, enabled only in cycles with an access, because a macro clocked every cycle draws about 2.9 mW (1.345 pJ an edge in its Liberty) against the 1.5 mW per SRAM of the power grid plan, and the kit model drives ``rd_out`` unknown after every cycle with ``ce_in`` low. The loader reads one word per cycle and writes it to the tile over the weight bus one cycle later.
 

@@ -60,7 +60,7 @@ Tile bench
 Mutants and coverage
 --------------------
 
-signoff's mutant run on the top, on the frozen RTL (commit 3014494), catches 30 of 30 mutants over all modules, with one more proved equivalent, and 20 of 20 in control logic, with lines at 100% and branches at 99.3%. The runs on earlier RTL left one survivor, which removed the core reset from the collector's hold-off and acknowledge flops, which no legal reset can show, because a legal ``rst_n`` lasts at least 58 core cycles and the tiles leave reset from the same stage. That weakness of the bench still stands, whether or not a run draws that mutant.
+signoff's mutant run on the top, on the frozen RTL (commit 3014494), catches 30 of 30 mutants over all modules, with one more proved equivalent, and 20 of 20 in control logic, with lines at 100% and branches at 99.3%. The runs on earlier RTL left one survivor, which removed the core reset from the collector's hold-off and acknowledge flops, which no legal reset can show, because a legal ``rst_n`` lasts at least 62 core cycles and the tiles leave reset from the same stage. That weakness of the bench still stands, whether or not a run draws that mutant.
 
 signoff's mutant run on the tile catches 29 of 30 mutants over all modules and 20 of 20 in control logic, with lines and branches at 100%. The one survivor inverts bit 2 of the reset value of the output stage's round-robin pointer. That value matters only if the first grant after a reset sees lane 2 together with lane 0 or 1, but the first result after a reset always comes from a single lane, so no input sequence changes an output. A lock-step run of the original and the mutated tile over 54 runs showed no difference in any cycle.
 
