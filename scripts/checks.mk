@@ -17,7 +17,7 @@ FLAT_CORNERS ?= slow fast
 
 checks: check-scan-tile check-xcheck-rtl check-regfile
 
-checks-bad: check-scan-tile-bad check-scan-top-bad check-xcheck-rtl-bad check-regfile-bad check-flat-timing-bad \
+checks-bad: check-scan-tile-bad check-scan-top-bad check-xcheck-rtl-bad check-regfile-bad check-flat-timing-bad check-flat-timing-cases-bad \
   check-clocks-top-bad check-top-final-bad check-tile-clock-guides-bad
 
 # Scan shift through every chain
@@ -111,6 +111,26 @@ check-flat-timing-bad:
 	  sta -no_splash -exit scripts/flat_timing.tcl >$(CHECKS_BUILD)/flat_bad.log 2>&1
 	cat $(CHECKS_BUILD)/flat_bad.log
 	grep -q "^FLAT FAIL: .*spef does not exist" $(CHECKS_BUILD)/flat_bad.log
+
+# Three planted netlists that the shift mode must fail at both corners: a hold miss
+# that ends at a register behind a clock gate, a register that no clock reaches, and
+# a register whose data input no timed path reaches
+FLAT_CASES = tests/cases/flat_gated
+flat_case = FLAT_MODE=shift FLAT_CORNER=$(2) TOP_NETLIST=$(FLAT_CASES)/cpe_$(1).v TILE_NETLIST=$(FLAT_CASES)/cpe_tile.v \
+  TOP_SPEF=$(FLAT_CASES)/cpe.spef TILE_SPEF=$(FLAT_CASES)/cpe_tile.spef \
+  sta -no_splash -exit scripts/flat_timing.tcl >$(CHECKS_BUILD)/flat_$(1)_$(2).log 2>&1; status=$$?; \
+  grep "^FLAT" $(CHECKS_BUILD)/flat_$(1)_$(2).log; \
+  test $$status -ne 0 && grep -q "^FLAT FAIL: $(3)" $(CHECKS_BUILD)/flat_$(1)_$(2).log
+
+.PHONY: check-flat-timing-cases-bad
+check-flat-timing-cases-bad:
+	mkdir -p $(CHECKS_BUILD)
+	$(call flat_case,gated_hold,slow,negative slack in shift)
+	$(call flat_case,gated_hold,fast,negative slack in shift)
+	$(call flat_case,unclocked,slow,unclocked registers)
+	$(call flat_case,unclocked,fast,unclocked registers)
+	$(call flat_case,unconstrained,slow,unclocked registers or unconstrained endpoints)
+	$(call flat_case,unconstrained,fast,unclocked registers or unconstrained endpoints)
 
 # Clock tree and Vt mix of each level, one session a corner
 CLOCKS_BUILD ?= $(CURDIR)/build/checks_clocks

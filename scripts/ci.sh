@@ -43,6 +43,9 @@ step bench_assertions make --no-print-directory bench-top bench-top-assert-bad B
 # Four-state reset check
 step xcheck make --no-print-directory check-xcheck-rtl check-xcheck-rtl-bad
 
+# Flat timing's planted shift cases
+step flat_timing_bad make --no-print-directory check-flat-timing-cases-bad
+
 # Tile flow through global placement
 step tile_flow make --no-print-directory tile-synth tile-floorplan tile-place tile-flow-check
 step tile_floorplan make --no-print-directory tile-check tile-check-bad

@@ -84,6 +84,31 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Scan enable at the scan flops
+# OpenSTA passes no clock edge through the kit's ICG while its SE pin is held at 1,
+# so every register behind a clock gate would go untimed. In shift we hold the scan
+# flops' SE pins at 1 instead of the port, so the gates pass the clock. The tester
+# holds scan_en for the whole shift, so the gates' checks on SE are left out.
+set static_endpoints {}
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $scan_flops] == 0} {
+    fail "no scan flops in the netlists"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach flop $scan_flops {
+    lappend scan_enables [get_pins [get_full_name $flop]/SE]
+  }
+  set_case_analysis 1 $scan_enables
+  foreach gate $clock_gates {
+    set_disable_timing [get_pins [get_full_name $gate]/SE]
+    dict set static_endpoints [get_full_name $gate]/SE 1
+  }
+  puts "FLAT NOTE: shift holds SE of [llength $scan_flops] scan flops at 1, scan_en free, SE checks of [llength $clock_gates] clock gates left out"
+}
+
 # Slack
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
@@ -91,8 +116,59 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "FLAT %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner $setup $hold]
 
+# Unclocked registers and unconstrained endpoints
+# check_setup also lists endpoints that only a delay bound from an unclocked port
+# reaches; those are timed, so only an endpoint without any slack counts.
+proc setup_pins {option} {
+  sta::redirect_string_begin
+  check_setup -verbose $option
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[string trim $line] eq "" || [regexp {^Warning: There (is|are) \d+ } $line]} {
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      fail "check_setup $option printed a line this script does not read: $line"
+    }
+    lappend pins $name
+  }
+  return $pins
+}
+
+set unclocked [setup_pins -no_clock]
+foreach name [lrange $unclocked 0 19] {
+  puts "FLAT unclocked: $name"
+}
+set untimed {}
+set bounded 0
+set static 0
+foreach name [setup_pins -unconstrained_endpoints] {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    fail "check_setup named $name, which is neither a pin nor a port"
+  }
+  if {[dict exists $static_endpoints [get_full_name $object]]} {
+    incr static
+  } elseif {[get_property $object slack_max] eq "INF" && [get_property $object slack_min] eq "INF"} {
+    lappend untimed $name
+  } else {
+    incr bounded
+  }
+}
+foreach name [lrange $untimed 0 19] {
+  puts "FLAT unconstrained: $name"
+}
+puts [format "FLAT %s %s endpoints: %d unclocked register pins, %d unconstrained, %d timed by a delay bound alone, %d clock gate SE pins left out" \
+  $mode $corner [llength $unclocked] [llength $untimed] $bounded $static]
+
 if {!$parasitics} {
   fail "no parasitics were read, so these figures are not flat timing"
+}
+if {[llength $unclocked] > 0 || [llength $untimed] > 0} {
+  fail "unclocked registers or unconstrained endpoints in $mode at the $corner corner"
 }
 if {$setup < 0 || $hold < 0} {
   fail "negative slack in $mode at the $corner corner"

@@ -45,7 +45,7 @@ reason = "held without reset while the synchronized level that qualifies them is
 
 [[crossing]]
 scheme = "other"
-from = ["g_tile[*].u_tile.res_data"]
+from = ["g_tile[*].u_tile.res_data[63]"]
 to = ["u_collector.g_capture[*].captured"]
 modes = ["func"]
 reason = "bit 63 of a tile's result word is tied low inside the tile, since the position word has 63 bits, so the tile's view gives it no clock; it never changes"
