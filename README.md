@@ -86,7 +86,7 @@ The tools the project needs are those of the machine image: the `signoff` comman
 | `model/` | the bit-exact reference model and its vector generator |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow configuration and the project's Tcl hooks (floorplan, pins, power grid, scan, clock tree, repair) |
-| `signoff/` | sign-off configurations (`cpe_tile`, `cpe` for release 1.0, `cpe_eco1` for release 1.1, with the bump sites they share), locked limits and the list of open items (`pending`) |
+| `signoff/` | sign-off configurations (`cpe_tile`, `cpe` for release 1.0, `cpe_eco1` for release 1.1, with the bump sites they share), locked limits and the list of open items (`pending`); `cpe_tile_1122.limits.toml` and `cpe_1122.limits.toml` are the specification's locked limits of a 1.122 GHz grade that this repository does not build yet, and no configuration includes them |
 | `scripts/` | the project's own checks and CI |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table, run records and layout pictures |
