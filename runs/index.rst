@@ -346,6 +346,26 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - 0; DRC passes
      - 4,581.3 for 1.1, 4,562.0 for 1.0 (sign-off)
      - :doc:`release_1_1`
+   * - q1
+     - probe: r6's tile global-route netlist sixteen times under a planted top, flat timing of commit fa4f9b1 without parasitics
+     - shift at FF: 0 unclocked register pins, 2,144 unconstrained endpoints (all behind the probe's open tile inputs), against 83,233 with the old shift handling
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`flat_timing_shift`
+   * - r6
+     - release 1.0 and 1.1 layouts, ``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c (flow inputs unchanged to aaad426), from an empty build folder on a new machine
+     - tile detailed route done in 3 h 23 min (t5's marker counts, 28 after pass 12), tile ECO running when the record was written; the top not started
+     - not read
+     - not read
+     - not read
+     - 0 (tile)
+     - 13,336 to 28 over the tile's 12 passes, as t5
+     - not read
+     - :doc:`flat_timing_shift`
 
 Release 1.0: how it closed
 --------------------------

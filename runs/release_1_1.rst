@@ -197,6 +197,8 @@ Every own check of ``make signoff`` passed on both top layouts: on release 1.0's
    PASS chain 16                     5142 flops, ends at scan_out[16] after u_loader.g_row\[1\].row_addr\[1\]$_DFF_P_
    PASS chains hold every scan flop  5226 of 5226
 
+The shift lines of both layouts come from the flat timing script before commit fa4f9b1, which timed no register behind a clock gate in shift (``flat_timing_shift``); the present script has not run on r5's layouts.
+
 The views of release 1.1 (``make views``: 18 views in ``build/views``, no header line with a folder of the machine), the 12 standalone constraint files (``cpe_func.sdc``: setup 12.383 ps at SS; ``cpe_func_fast.sdc``: hold 0.743 ps at FF, each as with the project's constraints) and both abstracts (``make check-lef``) passed in the same run.
 
 r5 reproduces the runs it was built to repeat. The tile's figures are t5's (setup +17.599 ps, hold +4.334 ps, 24,850 cells), the top's are r2's and d1's (setup +20.032 ps at SS, hold +1.037 ps at FF, shift +42.148 and +1.472 ps, 4,561.97 um2, 623,056 um of wire, 148.95 mW), and its final top netlist is byte for byte d1's. The ECO stage reported ``ECO: setup 12.4 ps, hold 0.3 ps, 170 cells added, 227 nets routed again, 0 markers``, and its netlist, DEF and cell report are byte for byte e3's, as is the picture that ``make eco1-image`` draws from its GDS (the picture of e3 above), so the figures and the before-and-after table of e3 are r5's too, and ``make eco1-bench-netlist`` passed its three runs on r5's final netlist as on e3's (``bypass_timing``, ``bypass_count``, ``bypass_saturation``); sign-off's ``cpe_eco1`` figures equal e3's (setup +12.383 ps at SS, hold +0.743 ps at FF, 4,581.34 um2, 626,133 um of wire, 148.97 mW; cells added 170, moved 0, nets routed again 291).
