@@ -32,14 +32,27 @@ The released layouts were not at hand (see below), so the mended handling was tr
 
 Under the old handling 83,233 endpoints went untimed. With the present script the 2,144 that remain are, in each tile, the registers behind the probe's open inputs (64 ``write_data``, 63 ``beat``, 4 ``write_word``, ``write``, ``beat_valid`` and ``ack``: 134 a tile), and the planted hold miss at the top shows (-106.6 ps at FF, where the old handling read +1.1 ps). In func at FF the same probe listed those 2,144 and the 101 functional outputs that the probe's top leaves undriven, and nothing else. The probe tells nothing about the released top, whose tile inputs are all driven.
 
+Probe q2: the real top before its clock tree
+--------------------------------------------
+
+Later in r6, the same script ran on the top's placed netlist (``3_place.odb``, scan chains stitched, no clock tree yet) with the rebuilt tile's final netlist, in all four sessions, again without parasitics. Its slack figures mean nothing before the clock tree, but its endpoint counts are the design's::
+
+   FLAT NOTE: shift holds SE of 79769 scan flops at 1, scan_en free, SE checks of 728 clock gates left out
+   FLAT func slow endpoints: 0 unclocked register pins, 0 unconstrained, 20 timed by a delay bound alone, 0 clock gate SE pins left out
+   FLAT func fast endpoints: 0 unclocked register pins, 0 unconstrained, 20 timed by a delay bound alone, 0 clock gate SE pins left out
+   FLAT shift slow endpoints: 0 unclocked register pins, 0 unconstrained, 131 timed by a delay bound alone, 728 clock gate SE pins left out
+   FLAT shift fast endpoints: 0 unclocked register pins, 0 unconstrained, 131 timed by a delay bound alone, 728 clock gate SE pins left out
+
+The counts agree with the design: 5,209 scan flops at the top and 4,660 in each tile, 24 clock gates at the top and 44 in each tile. The old shift handling on the same netlists left 84,340 endpoints untimed at FF. So the endpoint checks that the script now makes find nothing to fail on in this design's structure, and the shift mode times every register. The slack of the released layouts is still to be read.
+
 Run r6: rebuilding the released layouts
 ---------------------------------------
 
-The build folder of this machine started empty, so the released layouts of releases 1.0 and 1.1 had to be built again before either check could run on them. Run r6 (``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c, later brought to aaad426, whose flow inputs are the same) started at 17:32 UTC. The tile's detailed route took 3 h 23 min (17:52 to 21:15, eight threads, 3 h 13 min of processor time in its first pass alone), about twice t6's 101 minutes on the earlier machine. Its marker counts after each pass were 13,336, 3,874, 3,344, 989, 542, 278, 188, 166, 134, 128, 63, 47 and 28, and t5's record gives the same first and last counts (13,336 and 28), so the tile is being rebuilt as released, only more slowly. At that pace the top's flow, which took about 3 h 20 min to its detailed route in r5, needs more than the rest of the working session. The top had not started, so neither ``make check-flat-timing`` nor ``make check-flat-timing-eco1`` nor sign-off's crossings check has run on a released layout with the present script and the narrowed crossing entry.
+The build folder of this machine started empty, so the released layouts of releases 1.0 and 1.1 had to be built again before either check could run on them. Run r6 (``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c, later brought to aaad426, whose flow inputs are the same) started at 17:32 UTC. The tile's detailed route took 3 h 23 min (17:52 to 21:15, eight threads, 3 h 13 min of processor time in its first pass alone), about twice t6's 101 minutes on the earlier machine. Its marker counts after each pass were 13,336, 3,874, 3,344, 989, 542, 278, 188, 166, 134, 128, 63, 47 and 28, and t5's record gives the same first and last counts (13,336 and 28), so the tile is being rebuilt as released, only more slowly. The top's synthesis, floorplan and placement followed in 13 minutes (21:47 to 22:00). Its clock tree, global and detailed route, two ECO rounds and final stage, and then the release 1.1 ECO, were still ahead when this was written, with less of the working session left than the tile's route alone had taken. So neither ``make check-flat-timing`` nor ``make check-flat-timing-eco1`` nor sign-off's crossings check has run on a released layout with the present script and the narrowed crossing entry.
 
 What was not run
 ----------------
 
 * The mended flat timing on the released layouts of release 1.0 and release 1.1, in any mode or corner.
 * Sign-off's crossings check on either release with the entry for ``g_tile[*].u_tile.res_data[63]``.
-* The present script on any real netlist with parasitics.
+* The present script on any real netlist with parasitics: q1 and q2 ran without.

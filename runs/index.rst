@@ -356,9 +356,19 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - not run
      - not read
      - :doc:`flat_timing_shift`
+   * - q2
+     - probe: r6's placed top (scan stitched, before its clock tree) with the rebuilt tile's final netlist, flat timing of commit fa4f9b1 without parasitics
+     - func and shift at SS and FF: 0 unclocked register pins and 0 unconstrained endpoints in each; 84,340 untimed endpoints in shift at FF with the old handling
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`flat_timing_shift`
    * - r6
      - release 1.0 and 1.1 layouts, ``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c (flow inputs unchanged to aaad426), from an empty build folder on a new machine
-     - tile detailed route done in 3 h 23 min (t5's marker counts, 28 after pass 12), tile ECO running when the record was written; the top not started
+     - tile flow done (detailed route 3 h 23 min, t5's marker counts, 28 after pass 12); the top's placement done at 22:00, clock tree running when the record was written
      - not read
      - not read
      - not read
