@@ -48,7 +48,7 @@ The counts agree with the design: 5,209 scan flops at the top and 4,660 in each 
 Run r6: rebuilding the released layouts
 ---------------------------------------
 
-The build folder of this machine started empty, so the released layouts of releases 1.0 and 1.1 had to be built again before either check could run on them. Run r6 (``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c, later brought to aaad426, whose flow inputs are the same) started at 17:32 UTC. The tile's detailed route took 3 h 23 min (17:52 to 21:15, eight threads, 3 h 13 min of processor time in its first pass alone), about twice t6's 101 minutes on the earlier machine. Its marker counts after each pass were 13,336, 3,874, 3,344, 989, 542, 278, 188, 166, 134, 128, 63, 47 and 28, and t5's record gives the same first and last counts (13,336 and 28), so the tile is being rebuilt as released, only more slowly. The top's synthesis, floorplan and placement followed in 13 minutes (21:47 to 22:00). Its clock tree, global and detailed route, two ECO rounds and final stage, and then the release 1.1 ECO, were still ahead when this was written, with less of the working session left than the tile's route alone had taken. So neither ``make check-flat-timing`` nor ``make check-flat-timing-eco1`` nor sign-off's crossings check has run on a released layout with the present script and the narrowed crossing entry.
+The build folder of this machine started empty, so the released layouts of releases 1.0 and 1.1 had to be built again before either check could run on them. Run r6 (``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c, later brought to aaad426, whose flow inputs are the same) started at 17:32 UTC. The tile's detailed route took 3 h 23 min (17:52 to 21:15, eight threads, 3 h 13 min of processor time in its first pass alone), about twice t6's 101 minutes on the earlier machine. Its marker counts after each pass were 13,336, 3,874, 3,344, 989, 542, 278, 188, 166, 134, 128, 63, 47 and 28, and t5's record gives the same first and last counts (13,336 and 28), so the tile is being rebuilt as released, only more slowly. The tile's sign-off on r6's layout (``make signoff-tile``, 22:01 to 22:28) ended ``SIGNOFF PASS cpe_tile: 28 passed`` with ``record`` comparing 17 of 17 figures with ``runs/signoff.csv``, and gives t5's figures exactly (setup +17.599 ps, hold +4.334 ps, 3,963.91 um2, 155,004 um of wire). The top's synthesis, floorplan and placement followed in 13 minutes (21:47 to 22:00), its clock tree by 22:13 and its global route by 22:59, and its detailed route was in its third pass (1,101 markers after the second) at 00:42, when the working session had under an hour left. So neither ``make check-flat-timing`` nor ``make check-flat-timing-eco1`` nor sign-off's crossings check has run on a released layout with the present script and the narrowed crossing entry.
 
 What was not run
 ----------------

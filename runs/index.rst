@@ -368,7 +368,7 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - :doc:`flat_timing_shift`
    * - r6
      - release 1.0 and 1.1 layouts, ``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c (flow inputs unchanged to aaad426), from an empty build folder on a new machine
-     - tile flow done (detailed route 3 h 23 min, t5's marker counts, 28 after pass 12); the top's placement done at 22:00, clock tree running when the record was written
+     - tile flow and its sign-off done (SIGNOFF PASS cpe_tile, t5's figures exactly; detailed route 3 h 23 min); the top in detailed route (1,101 markers after its second pass) at the session's end
      - not read
      - not read
      - not read

@@ -105,7 +105,7 @@ Closed, as the design stands:
 - CI, with the release 1.1 steps (commit 55683f0).
 
 Open, each with its figure and cause:
-- Flat timing in the shift mode and the tile result crossing entry on the released layouts. Until commit fa4f9b1 the flat timing script held `scan_en` at 1 in shift, so that OpenSTA passed no clock through the clock gates and no register behind one was timed; it now holds the scan flops' `SE` pins instead, and fails on an unclocked register or an endpoint without slack (planted cases in `tests/cases/flat_gated` fail; `make check-flat-timing-cases-bad`). Sign-off's crossing entry of scheme `other` on the tile result bus now names bit 63 only. Neither check has run on the layouts of release 1.0 or 1.1 since: this machine's build folder started empty, and the rebuild r6 had reached the top's clock tree when this was written (on this machine the tile's detailed route alone took 3 h 23 min). On r6's placed top with the rebuilt tile, without parasitics, the present script finds no unclocked register and no unconstrained endpoint in func or shift at either corner (probe q2). The func figures of r2 and r5 stand, though the script then ran no `check_setup`. So the shift rows of flat timing above are not shown, the crossings result with the narrowed entry is not known, and the flat timing lines of `doc/integration.rst`, written from r5's build, are those of the earlier script (`runs/flat_timing_shift.rst`).
+- Flat timing in the shift mode and the tile result crossing entry on the released layouts. Until commit fa4f9b1 the flat timing script held `scan_en` at 1 in shift, so that OpenSTA passed no clock through the clock gates and no register behind one was timed; it now holds the scan flops' `SE` pins instead, and fails on an unclocked register or an endpoint without slack (planted cases in `tests/cases/flat_gated` fail; `make check-flat-timing-cases-bad`). Sign-off's crossing entry of scheme `other` on the tile result bus now names bit 63 only. Neither check has run on the layouts of release 1.0 or 1.1 since: this machine's build folder started empty, and the rebuild r6 had the top in detailed route at the session's end (on this machine the tile's detailed route alone took 3 h 23 min; its rebuilt tile signs off with t5's figures exactly). On r6's placed top with the rebuilt tile, without parasitics, the present script finds no unclocked register and no unconstrained endpoint in func or shift at either corner (probe q2). The func figures of r2 and r5 stand, though the script then ran no `check_setup`. So the shift rows of flat timing above are not shown, the crossings result with the narrowed entry is not known, and the flat timing lines of `doc/integration.rst`, written from r5's build, are those of the earlier script (`runs/flat_timing_shift.rst`).
 - Release 1.1 costs release 1.0's timing margin on the read return: the read select adds 30 ps to each of the 17 read paths into the bridge's response registers, and the worst setup path at SS is now `u_bridge.access_address[0]` to `u_bridge.response_data[12]`, +12.4 ps (r5; release 1.0: +42.1 ps on that path, +20.0 ps worst). The ECO's detailed route also reroutes about 230 released nets next to the changed ones, among them the `clk` trunk net ahead of the register tree (11.7 to 15.9 fF at SS), so that the top's registers see the clock 7.4 ps later at SS and 5.2 ps later at FF than in release 1.0 (e3 against d1; r5 has the same layouts).
 - Each top ECO round of release 1.0 runs the whole router again: r2's rounds took 26 and 27 minutes in the router for 202 and 10 nets. The release 1.1 ECO does too: its layout stage took 38 min 41 s in r5, 33 min 25 s of it in detailed route for 227 nets at six threads (49 to 57 minutes in e1 to e3 beside other runs), about as long as one of release 1.0's rounds. Holding the released wires while the changed nets route was not tried. A clean `make signoff` of release 1.0 takes 5 h 44 min on the 15-core machine (r3); with release 1.1, r5 took about 7 h 10 min over two sessions.
 - Tile clock pin spread 23.0 ps at SS and 18.4 ps at FF against the 20 ps aim (r2): the north hub's outer columns (tiles 8, 11, 12, 15) see the clock about 10 ps before its inner ones; not traced further.
