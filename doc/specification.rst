@@ -292,7 +292,7 @@ Figure                           Release 1.0 (r2; the tile's layout is t5's)
 ================================ ==================================================================
 Tile, setup and hold             +17.6 ps at SS, +4.3 ps at FF (sign-off)
 Top, setup and hold              +20.0 ps at SS, +1.04 ps at FF; shift +42.1 ps and +1.47 ps (sign-off)
-Flat timing, func                hold +1.5 ps at FF, setup +20.0 ps at SS (shift not yet timed with the gated registers)
+Flat timing, func and shift      hold +1.5 ps at FF in both, setup +20.0 ps (func) and +42.1 ps (shift) at SS (r6)
 Tile clock pins                  five buffers below the port, spread 23.0 ps at SS and 18.4 ps at FF
 Register clock means             tile registers -5.7 ps from the top's at SS, +10.8 ps at FF
 Top cells                        31,631 placed, 4,562.0 um2 of cell area

@@ -48,11 +48,47 @@ The counts agree with the design: 5,209 scan flops at the top and 4,660 in each 
 Run r6: rebuilding the released layouts
 ---------------------------------------
 
-The build folder of this machine started empty, so the released layouts of releases 1.0 and 1.1 had to be built again before either check could run on them. Run r6 (``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c, later brought to aaad426, whose flow inputs are the same) started at 17:32 UTC. The tile's detailed route took 3 h 23 min (17:52 to 21:15, eight threads, 3 h 13 min of processor time in its first pass alone), about twice t6's 101 minutes on the earlier machine. Its marker counts after each pass were 13,336, 3,874, 3,344, 989, 542, 278, 188, 166, 134, 128, 63, 47 and 28, and t5's record gives the same first and last counts (13,336 and 28), so the tile is being rebuilt as released, only more slowly. The tile's sign-off on r6's layout (``make signoff-tile``, 22:01 to 22:28) ended ``SIGNOFF PASS cpe_tile: 28 passed`` with ``record`` comparing 17 of 17 figures with ``runs/signoff.csv``, and gives t5's figures exactly (setup +17.599 ps, hold +4.334 ps, 3,963.91 um2, 155,004 um of wire). The top's synthesis, floorplan and placement followed in 13 minutes (21:47 to 22:00), its clock tree by 22:13 and its global route by 22:59, and its detailed route was in its third pass (1,101 markers after the second) at 00:42, when the working session had under an hour left. So neither ``make check-flat-timing`` nor ``make check-flat-timing-eco1`` nor sign-off's crossings check has run on a released layout with the present script and the narrowed crossing entry.
+The build folder of this machine started empty, so the released layouts of releases 1.0 and 1.1 had to be built again before either check could run on them. Run r6 (``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c, later brought to aaad426, whose flow inputs are the same) started at 17:32 UTC on 29 December. The tile's detailed route took 3 h 23 min (17:52 to 21:15, eight threads, 3 h 13 min of processor time in its first pass alone), about twice t6's 101 minutes on the earlier machine. Its marker counts after each pass were 13,336, 3,874, 3,344, 989, 542, 278, 188, 166, 134, 128, 63, 47 and 28, and t5's record gives the same first and last counts (13,336 and 28). The tile's sign-off on r6's layout (``make signoff-tile``, 22:01 to 22:28) ended ``SIGNOFF PASS cpe_tile: 28 passed`` with ``record`` comparing 17 of 17 figures with ``runs/signoff.csv``, and gives t5's figures exactly (setup +17.599 ps, hold +4.334 ps, 3,963.91 um2, 155,004 um of wire). The top's synthesis, floorplan and placement followed in 13 minutes (21:47 to 22:00), its clock tree by 22:13 and its global route by 22:59.
+
+The working session ended during the top's detailed route. The next resumed the same command at 01:51 on 30 December; the stage keys kept every stage that had passed, and the top's detailed route ran again from its start. Each top stage reproduced r2's record (``top_closure``, run r2):
+
+* detailed route, 01:51 to 03:42: markers after each pass 9,258, 1,101, 616, 24, 2, 1, 1 and 0, as r2;
+* ECO round 1 (``reports/5_4_eco.txt``), to 05:01: setup -5.6 ps on 2 endpoints and hold -21.9 ps on 13 before, 60 cells added and 38 resized, 202 nets routed again, 0 markers, as r2;
+* ECO round 2 (``reports/5_5_eco.txt``), to 06:22: 5 cells added and 1 resized, 10 nets routed again, 0 markers; after it setup +20.0 ps and hold -2.6 ps on 3 endpoints with the flow margins counted, as r2;
+* ``top-final`` passed at 06:31 and ``top-bumps`` at 06:32; the top's abstract views followed. The ECO's netlist stage (``make eco1-netlist``, which needs only the two syntheses) ran beside the detailed route, 01:55 to 01:59.
+
+So r6's top is release 1.0's layout built again, and the checks below ran on it. The func lines of the flat timing equal r2's to the printed digit.
+
+Release 1.0: crossings and flat timing on r6
+--------------------------------------------
+
+``signoff run signoff/cpe.toml -j 4 --only crossings,parasitics --out build/signoff/cpe`` on r6's final top, 06:32 to 06:36 (no sign-off, since only two checks ran)::
+
+   PASS  crossings    7 of 7 items passed, 58 s
+           note: listed with a reason, and not verified: other/g_tile[*].u_tile.res_data[63], other/scan_in
+   PASS  parasitics   3 of 3 items passed, 218 s
+
+So the crossings check passes with the entry narrowed to bit 63, and bits 62 to 0 of each tile's result bus are judged by it. Then ``make check-flat-timing`` (the script of commit fa4f9b1), with the tile's netlist and parasitics from r6's tile sign-off, ended with exit status 0::
+
+   FLAT func slow: worst setup slack 20.0 ps, worst hold slack 23.9 ps
+   FLAT func slow endpoints: 0 unclocked register pins, 0 unconstrained, 20 timed by a delay bound alone, 0 clock gate SE pins left out
+   FLAT PASS func slow
+   FLAT func fast: worst setup slack 200.1 ps, worst hold slack 1.5 ps
+   FLAT func fast endpoints: 0 unclocked register pins, 0 unconstrained, 20 timed by a delay bound alone, 0 clock gate SE pins left out
+   FLAT PASS func fast
+   FLAT NOTE: shift holds SE of 79769 scan flops at 1, scan_en free, SE checks of 738 clock gates left out
+   FLAT shift slow: worst setup slack 42.1 ps, worst hold slack 23.9 ps
+   FLAT shift slow endpoints: 0 unclocked register pins, 0 unconstrained, 131 timed by a delay bound alone, 738 clock gate SE pins left out
+   FLAT PASS shift slow
+   FLAT NOTE: shift holds SE of 79769 scan flops at 1, scan_en free, SE checks of 738 clock gates left out
+   FLAT shift fast: worst setup slack 474.1 ps, worst hold slack 1.5 ps
+   FLAT shift fast endpoints: 0 unclocked register pins, 0 unconstrained, 131 timed by a delay bound alone, 738 clock gate SE pins left out
+   FLAT PASS shift fast
+
+With the gated registers timed, shift hold at FF is +1.5 ps (the earlier script read +5.6 ps on the registers outside the gates), the same figure as func at FF, and shift setup at SS is +42.1 ps as before. Release 1.0 therefore meets flat timing in func and shift at SS and FF, and no ECO is needed for it. The 738 gate SE checks left out are 10 more than probe q2's 728, which ran before the clock tree and its gate clones.
 
 What was not run
 ----------------
 
-* The mended flat timing on the released layouts of release 1.0 and release 1.1, in any mode or corner.
-* Sign-off's crossings check on either release with the entry for ``g_tile[*].u_tile.res_data[63]``.
-* The present script on any real netlist with parasitics: q1 and q2 ran without.
+* The mended flat timing and sign-off's crossings check on release 1.1's layout (the ECO on the released top). r6 went on to the ECO's layout stage at 07:08 on 30 December; it had not ended when this record was written.
+* A whole sign-off run (``make signoff-top``) on r6's top: only crossings and parasitics ran.

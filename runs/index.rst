@@ -368,12 +368,12 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - :doc:`flat_timing_shift`
    * - r6
      - release 1.0 and 1.1 layouts, ``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c (flow inputs unchanged to aaad426), from an empty build folder on a new machine
-     - tile flow and its sign-off done (SIGNOFF PASS cpe_tile, t5's figures exactly; detailed route 3 h 23 min); the top in detailed route (1,101 markers after its second pass) at the session's end
+     - tile and release 1.0's top rebuilt as t5 and r2 (SIGNOFF PASS cpe_tile, t5's figures exactly; the top's router passes and both ECO rounds as r2); on the top, sign-off's crossings pass with the entry for bit 63 alone, and ``make check-flat-timing`` passes in func and shift at SS and FF; release 1.1's ECO layout not ended when recorded
+     - flat at SS: +20.0 (func), +42.1 (shift)
      - not read
-     - not read
-     - not read
-     - 0 (tile)
-     - 13,336 to 28 over the tile's 12 passes, as t5
+     - flat at FF: +1.5 (func and shift)
+     - 0 (tile and top)
+     - router markers: tile 13,336 to 28, as t5; top 9,258, 1,101, 616, 24, 2, 1, 1, 0, as r2
      - not read
      - :doc:`flat_timing_shift`
 

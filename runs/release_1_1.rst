@@ -197,7 +197,7 @@ Every own check of ``make signoff`` passed on both top layouts: on release 1.0's
    PASS chain 16                     5142 flops, ends at scan_out[16] after u_loader.g_row\[1\].row_addr\[1\]$_DFF_P_
    PASS chains hold every scan flop  5226 of 5226
 
-The shift lines of both layouts come from the flat timing script before commit fa4f9b1, which timed no register behind a clock gate in shift (``flat_timing_shift``); the present script has not run on r5's layouts.
+The shift lines of both layouts come from the flat timing script before commit fa4f9b1, which timed no register behind a clock gate in shift (``flat_timing_shift``); the present script has not run on r5's layouts. On release 1.0's layout built again in r6 it passes in shift with hold at FF +1.5 ps; release 1.1's has not been rebuilt yet.
 
 The views of release 1.1 (``make views``: 18 views in ``build/views``, no header line with a folder of the machine), the 12 standalone constraint files (``cpe_func.sdc``: setup 12.383 ps at SS; ``cpe_func_fast.sdc``: hold 0.743 ps at FF, each as with the project's constraints) and both abstracts (``make check-lef``) passed in the same run.
 
