@@ -87,8 +87,71 @@ So the crossings check passes with the entry narrowed to bit 63, and bits 62 to 
 
 With the gated registers timed, shift hold at FF is +1.5 ps (the earlier script read +5.6 ps on the registers outside the gates), the same figure as func at FF, and shift setup at SS is +42.1 ps as before. Release 1.0 therefore meets flat timing in func and shift at SS and FF, and no ECO is needed for it. The 738 gate SE checks left out are 10 more than probe q2's 728, which ran before the clock tree and its gate clones.
 
-What was not run
-----------------
+Release 1.0: the whole sign-off on r6
+-------------------------------------
 
-* The mended flat timing and sign-off's crossings check on release 1.1's layout (the ECO on the released top). r6 went on to the ECO's layout stage at 07:08 on 30 December; it had not ended when this record was written.
-* A whole sign-off run (``make signoff-top``) on r6's top: only crossings and parasitics ran.
+``make signoff-top`` (``signoff run signoff/cpe.toml``, eight jobs) on r6's released top, 14:22 to 15:45 on 30 December beside the ECO's layout stage, ended::
+
+   PASS  slack        36 of 36 items passed, 248 s
+   PASS  crossings    7 of 7 items passed, 249 s
+           note: listed with a reason, and not verified: other/g_tile[*].u_tile.res_data[63], other/scan_in
+   PASS  lvs          7 of 7 items passed, 1148 s
+   PASS  drc          3 of 3 items passed, 4978 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... setup_slack_ns=0.020032 hold_slack_ns=0.001037 timed_endpoints=26088 exceptions=26 excepted_endpoints=2096 ...
+   SIGNOFF PASS cpe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal r2's: setup +20.032 ps at SS, hold +1.037 ps at FF, 4,561.97 um2 of cells, 623,056 um of wire, 148.95 mW (``report.json``); ``record`` compared 18 of 18 with ``runs/signoff.csv``. The picture that ``make top-routed-image`` draws from r6's GDS is byte for byte r2's (``cpe_routed_r2.png``).
+
+Release 1.1 on r6
+-----------------
+
+The previous working session ended during the ECO's detailed route. The next resumed ``make -k -j2 eco1-flow`` in the same clone at 14:21 on 30 December; the stage keys kept every stage that had passed, and ``eco1-layout`` ran again from its start, at six threads beside the sign-off above, to 16:01. Its report (``reports/5_eco1.txt``) equals r5's line for line in its figures::
+
+   setup WNS at slow 12.4 ps, hold WNS at fast 0.3 ps (flow constraints, extracted)
+   chain 16: 5125 flops before, 5142 after
+   cells added 170, moved 0, removed 0; hold buffers 21
+   nets routed again 227 (0 without pin access), router markers 0
+   step times (s): released_timing 33 patch 16 clock 175 scan 1 placement 5 repair 100 global_route 3 detailed_route 5595 fill 7 extraction 59
+
+The detailed route took 5,595 s (r5: 2,005 s, also at six threads beside the top's sign-off; the difference was not traced); its markers after each pass were 876, 136, 126, 17 and 0. ``eco1-final`` ended at 16:08 and ``eco1-abstract-views`` at 16:09. The picture that ``make eco1-image`` draws from the GDS is byte for byte e3's (``cpe_eco1_routed_e3.png``), as r5's was.
+
+``make signoff-eco1`` (``signoff run signoff/cpe_eco1.toml``, eight jobs), 16:09 to 17:17::
+
+   PASS  slack        36 of 36 items passed, 125 s
+   PASS  crossings    7 of 7 items passed, 132 s
+           note: listed with a reason, and not verified: other/g_tile[*].u_tile.res_data[63], other/scan_in
+   PASS  frozen       3 of 3 items passed, 161 s
+   PASS  drc          3 of 3 items passed, 4020 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... setup_slack_ns=0.012383 hold_slack_ns=0.000743 timed_endpoints=26156 exceptions=26 excepted_endpoints=2096 ...
+   SIGNOFF PASS cpe_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+So the crossings check passes on release 1.1's layout with the entry narrowed to bit 63, and every sign-off figure equals r5's (setup +12.383 ps at SS, hold +0.743 ps at FF, 4,581.34 um2, 626,133 um of wire, 148.97 mW in ``report.json``).
+
+Then ``make -k -j4 checks-eco1 signoff-views check-lef``, 17:17 to 17:46, exit status 0. Flat timing (``make check-flat-timing-eco1``, the script of commit fa4f9b1, with the tile's netlist and parasitics from r6's tile sign-off)::
+
+   FLAT func slow: worst setup slack 12.4 ps, worst hold slack 23.9 ps
+   FLAT func slow endpoints: 0 unclocked register pins, 0 unconstrained, 20 timed by a delay bound alone, 0 clock gate SE pins left out
+   FLAT PASS func slow
+   FLAT NOTE: shift holds SE of 79786 scan flops at 1, scan_en free, SE checks of 738 clock gates left out
+   FLAT shift slow: worst setup slack 12.4 ps, worst hold slack 23.9 ps
+   FLAT shift slow endpoints: 0 unclocked register pins, 0 unconstrained, 131 timed by a delay bound alone, 738 clock gate SE pins left out
+   FLAT PASS shift slow
+   FLAT func fast: worst setup slack 204.3 ps, worst hold slack 1.2 ps
+   FLAT func fast endpoints: 0 unclocked register pins, 0 unconstrained, 20 timed by a delay bound alone, 0 clock gate SE pins left out
+   FLAT PASS func fast
+   FLAT NOTE: shift holds SE of 79786 scan flops at 1, scan_en free, SE checks of 738 clock gates left out
+   FLAT shift fast: worst setup slack 460.9 ps, worst hold slack 1.5 ps
+   FLAT shift fast endpoints: 0 unclocked register pins, 0 unconstrained, 131 timed by a delay bound alone, 738 clock gate SE pins left out
+   FLAT PASS shift fast
+
+Release 1.1 therefore meets flat timing in func and shift at SS and FF. The func lines equal r5's. With the gated registers timed, shift hold at FF is +1.5 ps (r5's script read +5.6 ps without them) and shift hold at SS +23.9 ps (r5: +27.9 ps); shift setup at SS is the read return's +12.4 ps, as before. The 79,786 scan flops are release 1.0's 79,769 and the ECO's 17. In the same command, scan shift through all 18 chains (chain 16 of 5,142 flops), the four-state check, clocks (tile against top register means -13.2 ps at SS, +5.5 ps at FF), the floorplan rules, the 18 hand-off views of release 1.1, its 12 standalone constraint files (``cpe_func.sdc``: setup 12.383 ps at SS; ``cpe_func_fast.sdc``: hold 0.743 ps at FF) and both abstracts passed.
+
+``doc/integration.rst`` is written from r6's build (``make integration-notes TOP_RUN=r6 TILE_RUN=r6 ECO_RUN=r6``); against r5's notes only the run names and the flat timing lines change.
+
+What was not run on r6
+----------------------
+
+* ``make signoff`` as one command, and ``signoff run --release`` or ``--record``: r6 ran the stages, the two top sign-offs and the own checks as separate ``make`` targets in one clean clone.
+* The release 1.1 bench on r6's ECO netlist (``make eco1-bench-netlist``) and release 1.0's views (``make views-1.0``); r5 ran both on layouts that r6's figures and pictures equal.

@@ -367,14 +367,14 @@ One row per run that decided something. Times are ps at the SS corner (0.63 V, 1
      - not read
      - :doc:`flat_timing_shift`
    * - r6
-     - release 1.0 and 1.1 layouts, ``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c (flow inputs unchanged to aaad426), from an empty build folder on a new machine
-     - tile and release 1.0's top rebuilt as t5 and r2 (SIGNOFF PASS cpe_tile, t5's figures exactly; the top's router passes and both ECO rounds as r2); on the top, sign-off's crossings pass with the entry for bit 63 alone, and ``make check-flat-timing`` passes in func and shift at SS and FF; release 1.1's ECO layout not ended when recorded
-     - flat at SS: +20.0 (func), +42.1 (shift)
-     - not read
-     - flat at FF: +1.5 (func and shift)
+     - release 1.0 and 1.1 layouts, ``make -k -j2 eco1-flow`` in a clean clone at a2e8f5c (flow inputs unchanged to aaad426), from an empty build folder on a new machine, then ``make signoff-top``, ``make signoff-eco1`` and ``make checks-eco1 signoff-views check-lef`` at 032436e
+     - tile and both top layouts rebuilt as t5, r2 and r5 (equal figures; both top pictures byte for byte r2's and e3's); SIGNOFF PASS cpe_tile, cpe (30 passed) and cpe_eco1 (31 passed), crossings passing on both tops with the entry for bit 63 alone; ``make check-flat-timing`` and ``check-flat-timing-eco1`` pass in func and shift at SS and FF with the gated registers timed
+     - +20.0 for 1.0, +12.4 for 1.1 (sign-off); flat shift at SS +42.1 and +12.4
+     - 0
+     - +1.04 at FF for 1.0, +0.74 for 1.1 (sign-off); flat at FF +1.5 (1.0, func and shift), +1.2 (1.1 func), +1.5 (1.1 shift)
      - 0 (tile and top)
-     - router markers: tile 13,336 to 28, as t5; top 9,258, 1,101, 616, 24, 2, 1, 1, 0, as r2
-     - not read
+     - 0; DRC passes; router markers: tile 13,336 to 28, as t5; top 9,258 to 0, as r2; ECO 876, 136, 126, 17, 0
+     - 4,562.0 for 1.0, 4,581.3 for 1.1 (sign-off)
      - :doc:`flat_timing_shift`
 
 Release 1.0: how it closed

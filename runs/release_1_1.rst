@@ -197,7 +197,7 @@ Every own check of ``make signoff`` passed on both top layouts: on release 1.0's
    PASS chain 16                     5142 flops, ends at scan_out[16] after u_loader.g_row\[1\].row_addr\[1\]$_DFF_P_
    PASS chains hold every scan flop  5226 of 5226
 
-The shift lines of both layouts come from the flat timing script before commit fa4f9b1, which timed no register behind a clock gate in shift (``flat_timing_shift``); the present script has not run on r5's layouts. On release 1.0's layout built again in r6 it passes in shift with hold at FF +1.5 ps; release 1.1's has not been rebuilt yet.
+The shift lines of both layouts come from the flat timing script before commit fa4f9b1, which timed no register behind a clock gate in shift (``flat_timing_shift``); the present script has not run on r5's layouts. Run r6 built both layouts again with r5's figures, and there the present script passes in func and shift at SS and FF on each, with shift hold at FF +1.5 ps on release 1.0's and on release 1.1's layout (``flat_timing_shift``).
 
 The views of release 1.1 (``make views``: 18 views in ``build/views``, no header line with a folder of the machine), the 12 standalone constraint files (``cpe_func.sdc``: setup 12.383 ps at SS; ``cpe_func_fast.sdc``: hold 0.743 ps at FF, each as with the project's constraints) and both abstracts (``make check-lef``) passed in the same run.
 
@@ -207,4 +207,4 @@ Stage times in r5, from the keys' time stamps: the layout ECO (``make eco1-layou
 
 After the run, in the same clone, ``make views-1.0 check-handoff-sdc-1.0 check-view-headers-1.0`` built release 1.0's views from r5's released top (18 views), timed its 12 standalone constraint files as the project's own (``cpe_func.sdc``: setup 20.032 ps at SS; ``cpe_func_fast.sdc``: hold 1.037 ps at FF) and found no absolute path in the headers of 30 views.
 
-``doc/integration.rst`` is written from r5's build by ``scripts/integration_notes.py`` of the current commit (``--top-run r5 --tile-run r5 --eco-run r5``), which differs from 2da1089's only in counting a sign-off check that ends in error as failed.
+``doc/integration.rst`` was written from r5's build by ``scripts/integration_notes.py`` (``--top-run r5 --tile-run r5 --eco-run r5``), and is now written from r6's, whose figures equal r5's but for the flat timing lines of the shift mode (``flat_timing_shift``).
