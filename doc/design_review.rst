@@ -81,7 +81,7 @@ The plan was reviewed before the RTL was written, by working concrete cases thro
      - Release 1.1 plan: 16 new sinks (7.6 fF of pins plus wire) on a released leaf, with repair allowed on new nets only. Every released register on that leaf sees the clock later, and release 1.0 has +1.04 ps of hold at FF and 58.4 ps of clock slew at TT against 60 ps.
      - serious
      - Each group of new flops gets a leaf buffer of its own on the nearest ungated branch, sized so that its arrival matches the sibling leaves' sinks. Any endpoint whose hold slack falls below 10 ps and below its released value gets hold buffers, released paths included, judged with the changed nets' parasitics estimated rather than read from the released extraction.
-     - The ECO's sign-off (``cpe_eco1``) and ``make checks-eco1`` on its final layout; the run record gives the sibling leaves' arrivals before and after (ECO run e3 and the release run r5, whose layouts are the same: up to 6.8 ps later at SS; in r5 the sign-off of cpe_eco1 passes with hold +0.743 ps at FF, and flat hold at FF is +1.2 ps, clocks pass)
+     - The ECO's sign-off (``cpe_eco1``) and ``make checks-eco1`` on its final layout; the run record gives the sibling leaves' arrivals before and after (ECO run e3 and the release run r5, whose layouts are the same: up to 6.8 ps later at SS; in r5 the sign-off of cpe_eco1 passes with hold +0.743 ps at FF, and flat hold at FF is +1.2 ps in func, clocks pass; on the same layout built again in run r6 flat hold at FF is +1.2 ps in func and +1.5 ps in shift with the registers behind clock gates timed)
    * - E3
      - The plan said a word counts as soon as it enters the FIFO. With the event registered once, a word offered in cycle c is counted at edge c+2, so a read carried out in cycle c+1 returns the old count.
      - moderate
